@@ -320,9 +320,10 @@ Flow control
 ------------
 
 ``prim_ready`` may fall and rise in any cycle. It is low while the input
-queue is full, while 16 draws are held by the scoreboard (a draw is a run of
-primitives with the same func and write), while a bin-end retest runs, and
-in every cycle in which the core logic is in reset. The producer may hold
+queue is full (no word leaves the queue while a bin-end retest runs), while
+the scoreboard cannot take one more draw (a draw is a run of primitives with
+the same func and write, and at most 16 are held), and in every cycle in
+which the core logic is in reset. The producer may hold
 ``prim_valid`` high with stable data or drop it at any time; a word is taken
 only in a cycle with both high.
 
