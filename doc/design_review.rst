@@ -1,0 +1,153 @@
+Design review of hzc
+====================
+
+The architecture of ``hzc`` was reviewed before any design work by reviewers
+who had no part in it. They worked concrete cases through it step by step and
+kept only the faults that they could show with a failing case. A second
+review of the same kind was made of the plan once it had been written. The
+tables below keep the result. Every fix is in the plan or the interface
+document, and each row names the testbench run, model or flow run that covers
+it.
+
+Bench runs are ``+test=NAME`` runs of the top-level testbench. The pipeline
+and scoreboard models run with ``make model``.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 41 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Both levels shared one valid bit per block. A block touched for the
+       first time in a bin had its level-0 write land before its level-1
+       write, so a coarse read in between found the bit set, read the
+       previous bin's level-1 word and culled a visible primitive.
+     - high
+     - Each level has its own 256 valid bits, set by its own write and
+       cleared at bin begin. The writes land at fixed edges 6 and 7.
+     - bench ``review_r1``
+   * - R2
+     - Forwarding stopped at the write. A reader of the same block whose
+       level-0 read fell one cycle before an older update's write (distance
+       D - 1, other blocks issued between) merged onto old data and
+       overwrote the older update. A later EQUAL or greater-type test then
+       culled visible geometry.
+     - high
+     - A write-hold register keeps each written word and its block index for
+       one cycle after the write. The forwarding mux becomes 6:1.
+     - pipeline model, with a reader at every distance 1 to D; bench
+       ``review_r2`` at distance D - 1
+   * - R3
+     - The floorplan did not fit. At W = 222 um the long arm (133 um) could
+       not hold the bank row, two lane channels, a register block on the
+       west edge and an input strip that also held the level-1 macro.
+     - high
+     - Bank row flush with the north and west core edges, register block
+       below it, level-1 macro at the inner corner, survivors in the south
+       band. The long arm must be at least about 130 um wide, checked beside
+       the 52% rule.
+     - floorplan run at first synthesis and the CI floorplan check (macros
+       inside the L, channels, pin sides, orientation)
+   * - R4
+     - With eight lanes, two passes of two banks fed 8 tiles to 4 lanes, so
+       a block took 4 cycles and the rate fell to 0.5 tile per lane per
+       cycle (0.33 for updates).
+     - medium
+     - Each slice's two lanes take tile columns 0 and 1, then 2 and 3, of
+       one read, so a block takes two cycles.
+     - workload run figures ``test_rate`` and ``update_rate``. These cover
+       the built 16-lane design only, because ``LANES = 8`` is not built.
+   * - R5
+     - The level-1 write went through a posted queue and landed 7 or more
+       cycles after its read, at a variable time, so the loop was not fixed
+       at 6 cycles.
+     - medium
+     - The level-0 read moved to edge 1 behind the coarse test. Level 1 is
+       written at edge 6 and level 0 at edge 7, in the one issue bubble that
+       the updating block reserves. The queue is gone.
+     - pipeline model; placed timing of the cycle-1 path from the level-1
+       macro to the bank enables
+   * - R6
+     - A 4-bit draw id from the input aliased, so draw n and draw n + 16
+       with different depth state were taken as one draw. No wait was made
+       and a stale level-1 bound culled a visible block.
+     - medium
+     - The draw field is dropped. The scoreboard opens an entry on every
+       change of depth function or write enable, in allocation order, and
+       holds at most 16.
+     - scoreboard model; bench ``review_r6`` (a writing draw followed by a
+       test-only draw of another function on the same blocks, and 17
+       alternating draws in flight)
+   * - R7
+     - ``prim_ready`` was still high in the first cycle of a core reset,
+       because its pin register has a synchronous reset. A word was taken
+       and then lost.
+     - medium
+     - Every ready, valid and acknowledge output is reset from the earlier
+       stage of its reset synchronizer, so it is low from the first cycle
+       in reset.
+     - bench ``resets``, with ``prim_valid`` held high across reset entry,
+       for each reset alone and both together
+   * - R8
+     - A flop behind a clock gate whose enable was low during reset missed
+       its synchronous reset. After power-up a scoreboard entry kept a
+       random count and the walker waited forever.
+     - medium
+     - The clock-gate wrapper forces its enable while its domain is in
+       reset, and the reset minimum lengths count the gate's latch.
+     - four-state Icarus run from all-X with every gate enable low. This
+       run is not built yet, so the case is open.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 41 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A stale level-1 bound culled a visible NOTEQUAL primitive inside one
+       draw. The bin is cleared to 0xFFFF and one NOTEQUAL draw with writes
+       runs. P1 (zmin = zmax = 0x4000) covers block 5 and issues in cycle 0,
+       and P2 (zmin = zmax = 0xFFFF) hits the same block in cycle 1. P1
+       writes level 1 only at edge 6, so P2 reads {0xFFFF, 0xFFFF} and is
+       coarse-culled with a zero mask and no update. In draw order the
+       block holds 0x4000 when P2 arrives, so P2 is visible. The pyramid
+       also keeps a wrong max, and a later LESS at 0x8000 is lost.
+     - high
+     - NOTEQUAL is never coarse-culled (plan, Coarse test).
+     - bench ``review_s1``
+   * - S2
+     - Waiting for write-back on every change of depth state broke the
+       rate. One-block LESS primitives on one block with write enable 1, 0,
+       1, 0 took 9 cycles a pair where the rate rule allows 3, and blocks
+       of unrelated draws waited as well.
+     - medium
+     - The walker never waits. While an older draw is held by the
+       scoreboard, a block ignores its coarse result and always reads
+       level 0, where forwarding keeps draw order exact (plan, Coarse test
+       and Ordering).
+     - bench ``review_s2``
+   * - S3
+     - With ``LANES = 8`` the write-backs fell on read cycles. Blocks issue
+       in cycles 0, 2, 4 and 6, so level-1 reads fall on even edges and
+       level-0 reads on odd ones. An updating block's writes at edges 6 and
+       7 then meet the reads of the block issued in cycle 6, and the second
+       half-block's reduction is not ready by edge 6.
+     - high for ``LANES = 8``
+     - An updating block reserves issue cycles 6 and 7, and both levels
+       are written at edge 7 (plan, LANES = 8).
+     - none. The built design uses ``LANES = 16``, so the fix is written
+       into the specification and is neither built nor tested.
