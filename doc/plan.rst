@@ -247,3 +247,508 @@ and 7, and both levels are written at edge 7 (level 1 from the second
 half-block's reduction, which ends in cycle 6). Updates still run at half
 the test rate, and forwarding must cover the second half-block. This
 variant is not built.
+
+Floorplan
+---------
+
+The block is an L in a W by 0.75W bounding box. The northeast notch,
+0.4W wide and 0.375W tall, belongs to the raster setup unit and holds no
+rows, no shapes on any layer and no grid. The L's area is
+0.75W\ :sup:`2` - 0.15W\ :sup:`2` = 0.6W\ :sup:`2`.
+
+W is set at RTL freeze so that standard cells, tap cells and macros fill 52%
+of the L's core after scan insertion. The fill is counted as the sign-off
+utilization counts it, but over the L only. Until freeze we use W = 222 um
+(H = 166.5 um). The macro area comes from the LEF sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 24 20
+
+   * - macro
+     - count
+     - size (um)
+     - area (um\ :sup:`2`)
+   * - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84
+     - 5,618
+   * - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42
+     - 351
+   * - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42
+     - 2,809
+   * - total
+     - 9
+     -
+     - 8,778
+
+About 50,000 cells of about 6,000 um\ :sup:`2` bring the fill to
+14,780 um\ :sup:`2`. At 52% that needs 28,420 um\ :sup:`2` of core, and
+0.6W\ :sup:`2` = 28,420 um\ :sup:`2` gives W = 217.6 um. At W = 222 um the
+whole outline is 29,570 um\ :sup:`2` and the fill is 50% of it. The core
+margin and the tap cells take up the difference, so the fill over the L's
+core comes out near 52%. At freeze we solve the same equation with the
+scan-inserted area.
+
+The level-0 macros are 84 um tall and the short arm only 0.375W = 83.25 um,
+so all four banks go into the long arm, and the 512-bit loop stays on one
+side of the inner corner. From the west edge the long arm must then hold
+four banks (4 x 16.72 = 66.9 um), two lane channels of about 20 um and an
+input strip of about 20 um, 127 um in all. With a little room we ask for
+0.6W of at least about 130 um, that is W of at least about 217 um. At
+W = 222 um the long arm is 133.2 um wide and the input strip gets about
+26 um. The two rules give nearly the same W today, so the fit is checked
+beside the 52% rule whenever W changes.
+
+The regions below are placed at W = 222 um, with x to the east and y to the
+north from the southwest corner of the outline, before the core margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - region
+     - place
+     - holds
+   * - bank row
+     - x 0 to 107, y 82.5 to 166.5
+     - the four level-0 banks, flush with the north core edge, the first
+       flush with the west core edge; two facing pairs, ``MY`` then ``R0``,
+       with a 20-um channel inside each pair for the bank slices and lanes
+   * - input strip
+     - x 107 to 133, y 83 to 166.5
+     - primitive pin registers, input queue, walker, scoreboard, issue
+   * - inner corner
+     - around x 133, y 42 to 83
+     - level-1 macro flush with the notch's south edge, pins facing west,
+       and the coarse test
+   * - west edge
+     - x 0 to about 20, y 42 to 82
+     - register block and its crossing, ``clk_reg`` tree, clock, reset,
+       register and scan pins
+   * - south band
+     - y 0 to about 42, both arms
+     - mask unit, sweep, four survivor banks flush with the south core edge
+       with narrow channels (one access a primitive), output queue at the
+       south pins
+
+Macros sit flush with a core edge or face a channel of at least 20 um.
+Narrow rows between macros get no tap cells, and the pin-side channel needs
+room for hold buffers, because every SRAM input has a 50 ps hold time in the
+library. The level-0 row alone has 4 x 138 = 552 such inputs, which the two
+channels share.
+
+Only narrow paths cross the inner corner: the coarse test's bank enables,
+survivor record writes, sweep reads and the clock spine. Record writes and
+sweep reads pass through a pipeline register there. The bank enables cannot,
+because they close the cycle-1 path (see Sizes and margins).
+
+The pin count fits every edge with a wide pitch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 30 20
+
+   * - edge
+     - length (um)
+     - pins
+     - pitch (um)
+   * - notch's inner vertical edge
+     - 83.25
+     - 130 (``prim_*``)
+     - 0.64
+   * - south
+     - 222
+     - 90 (``mask_*``)
+     - 2.5
+   * - west, below the bank row
+     - 82.5
+     - 96 (register port, clocks, resets, scan)
+     - 0.86
+
+Clocking and resets
+-------------------
+
+``clk_core`` enters at the middle of the west edge, just below the bank row.
+A spine on M6 runs east through the lower half of the block into the short
+arm, so the short arm is fed around the notch and never across it. M5 ribs
+rise from the spine up the long arm to the bank row, the channels and the
+input strip. At W = 222 um the spine is about 200 um long. Every clock net
+above the leaf level is routed on M5 and M6 only, which the set-up script
+enforces, and leaf nets route freely. ``clk_reg`` has a small tree of its
+own at the west edge for the register block and the register half of its
+crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - clock target
+     - value
+   * - skew, every sink including SRAM clock pins
+     - 80 ps
+   * - slew at every pin of the tree, every corner and mode
+     - 50 ps
+   * - share of non-leaf clock wire on M5 and M6
+     - at least 90%
+
+SRAM clock pins may be skewed early, as long as they stay within the 80 ps
+skew target. An early macro clock starts the read sooner, which helps the
+cycle-1 and cycle-2 read paths, and it also eases the 50 ps hold time on the
+macro inputs.
+
+Every clock gate sits in ``hzc_clock_gate``. Its enable is forced high while
+its domain is in reset, so every gated flop sees its synchronous reset, and
+``scan_en`` drives the cell's test enable.
+
+Each reset pin feeds a three-stage ``hzc_reset_sync`` on its own clock. The
+third stage is the domain's synchronous reset. The registers of
+``prim_ready``, ``mask_valid`` and ``reg_ack`` are held low by the second
+stage as well, so they fall one cycle before the rest of the domain enters
+reset and are low in its first cycle in reset. They rise no earlier than
+the cycle after the domain leaves reset. Every flop has a synchronous reset
+only, so the clock must run while the reset pin is low.
+
+The domain is in reset for as long as the pin was low, shifted by three
+cycles, but one cycle can be lost in sampling the asynchronous pin. The
+minimum lengths come from what the reset window must cover:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - reset
+     - minimum
+     - why
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - The window must hold for the clock-gate latch and one cycle of reset
+       at every flop, and the register side must catch it, which takes one
+       ``clk_reg`` period plus setup (4.0 ns, about 5 core cycles). With the
+       lost sampling cycle that is 6 cycles. We ask for 16 (14.5 ns), so the
+       window spans at least three ``clk_reg`` edges and a read of a core
+       register is always ended.
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles
+     - The window must hold for the clock-gate latch and one cycle of reset,
+       plus the lost sampling cycle, which is 3 cycles. The fourth is margin.
+       A window of at least 12 ns is long enough for the core half of the crossing to see
+       the request fall through its two-flop synchronizer (about 3 core
+       cycles, 2.7 ns).
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - layer
+     - use
+   * - M1, M2
+     - followpins along the standard-cell rows
+   * - M5, M6
+     - straps over the whole L. The M5 straps also cross the macros and
+       reach their M4 supply pins.
+   * - M8, M9
+     - straps; the block's supply pins are on M9
+   * - M1 to M7
+     - signal routing; M8 and M9 carry power only
+
+The macros' supply pins are horizontal M4 stripes across their full width,
+so a vertical M5 strap over a macro reaches them anywhere. Every macro must
+be crossed by at least one VDD and one VSS strap. Over the 8.36-um level-1
+macro that means a pitch of at most about 8 um for each net.
+
+The static drop is at most 2% per rail, which is 12.6 mV of the 0.63 V
+supply at the slow corner.
+The macro power is fixed by the specification at the figures below. The
+kit's SRAM views carry no real power, so these are estimates, and the
+standard-cell power follows from the workload run's activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - macro
+     - count
+     - each (mW)
+     - total (mW)
+     - at 0.63 V (mA)
+   * - level 0, ``fakeram_256x128``
+     - 4
+     - 1.2
+     - 4.8
+     - 7.6
+   * - survivors, ``fakeram_256x64``
+     - 4
+     - 0.7
+     - 2.8
+     - 4.4
+   * - level 1, ``fakeram7_256x32``
+     - 1
+     - 0.4
+     - 0.4
+     - 0.6
+   * - all macros
+     - 9
+     -
+     - 8.0
+     - 12.7
+
+Scan
+----
+
+Scan is full, and every flop has a synchronous reset only, because no ASAP7
+scan flop has an asynchronous one. Eight chains are stitched in the flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - chain
+     - clock
+     - holds
+   * - 0 to 6
+     - ``clk_core``
+     - the core flops, stitched by location
+   * - 7
+     - ``clk_reg``
+     - the register-domain flops
+
+No chain crosses a domain, and no chain ends on the first stage of a
+synchronizer. A first stage then drives only its second stage and a short
+scan connection, and no metastable value reaches a pin. The SDFH scan flops
+give QN only, so every flop in a chain inverts, and the chain table of the
+layout gives each chain's parity. ``scan_en`` drives every scan enable and
+every clock gate's test enable, and it must be 0 in ``func``.
+
+The registers named in this plan come to about 7,500 core flops, the five
+512-bit forwarding registers, the bank read registers, the valid bits and
+the two queues being most of them. That makes about 1,070 flops a core
+chain, which shifts in about 10.7 us at 100 MHz. Chain 7 holds about 120.
+These counts are estimates until scan insertion gives the chain table.
+
+In ``shift`` both clocks run at 10 ns. The scan ports get half the period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - port
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+   * - ``scan_en``, ``scan_in[6:0]``
+     - ``clk_core``
+     - 0 to 5.0
+     -
+   * - ``scan_in[7]``
+     - ``clk_reg``
+     - 0 to 5.0
+     -
+   * - ``scan_out[6:0]``
+     - ``clk_core``
+     -
+     - 0 to 5.0
+   * - ``scan_out[7]``
+     - ``clk_reg``
+     -
+     - 0 to 5.0
+
+Sizes and margins
+-----------------
+
+Memory sizes
+~~~~~~~~~~~~
+
+A bin of 512 x 512 pixels is 64 x 64 tiles, 4,096 tiles in 256 blocks of
+4 x 4. Level 0 keeps 32 bits a tile, 131,072 bits, which is four banks of
+256 x 128 with one tile row of a block in each bank. Level 1 keeps one
+32-bit word a block, 256 x 32. The survivor list keeps 1,024 records of
+64 bits, four banks of 256 x 64. At 16 tiles a cycle a bin's 256 blocks pass
+in 256 cycles for a test-only primitive that covers the bin, and in 512
+cycles for an updating one.
+
+Cycle budget
+~~~~~~~~~~~~
+
+At SS, 0.63 V and 100 C the late derate is 1.05 x 1.06 on cells and
+1.10 x 1.06 = 1.166 on the typical-only SRAM views. Every macro read is
+218 ps in the library, so 218 x 1.166 = 254 ps of the 909 ps period. The
+SRAM figures are estimates for the same reason. What is left in each path
+below covers the logic, the wire and the capturing register's setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - path
+     - fixed cost (ps)
+     - left (ps)
+   * - level-0 read to the bank read registers (cycle 2)
+     - 254 read, 27 uncertainty
+     - 628
+   * - level-1 read, coarse test, bank enables (cycle 1)
+     - 254 read, 50 macro setup, 27 uncertainty
+     - 578
+   * - ``prim_*`` pin to its register
+     - 365 input delay, 27 uncertainty
+     - 517 plus clock insertion
+   * - register to ``mask_*`` pin
+     - 455 output delay, 27 uncertainty
+     - 427 minus clock insertion
+
+The output path is the tighter one, because the clock insertion delay counts
+against it. With 150 ps of insertion, for example, 277 ps remain for
+clock-to-Q and the wire to the pin, so the output registers are placed at
+the south pins.
+
+As a planning rule a path that crosses more than about 60 um gets a pipeline
+register. The cycle-1 path is the exception. It runs from the level-1 macro
+at the inner corner to the enables of all four banks, about 120 um to the
+farthest one, and it has the 578 ps above for the valid-bit select, the
+16-bit compare and that wire. If it does not close in placed timing, level 0
+is read for every block and the coarse result cancels only the merge and the
+writes. Results stay the same, read power rises, and the pipeline table
+above changes with it.
+
+The level-1 reduction over 16 tiles takes two stages (cycles 4 and 5), and
+the forwarding mux's match vector is computed a cycle ahead (cycle 2), so
+the 512-bit select in cycle 3 sees only a decoded select.
+
+Issue slots
+~~~~~~~~~~~
+
+A block issued in cycle c reads level 1 at edge c and level 0 at edge c + 1.
+If it updates, it writes level 1 at edge c + 6 and level 0 at edge c + 7, and
+issue cycle c + 6 is reserved for it. Take an updating primitive that covers
+blocks 0 to 5 (tiles (0, 0) to (23, 3)) and issues them in cycles 0 to 5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 34 34
+
+   * - cycle
+     - issue
+     - level-1 macro at the edge
+     - level-0 banks at the edge
+   * - 0
+     - block 0
+     - read 0
+     -
+   * - 1 to 5
+     - blocks 1 to 5
+     - read 1 to 5
+     - read 0 to 4
+   * - 6
+     - bubble of block 0
+     - write 0
+     - read 5
+   * - 7 to 11
+     - bubbles of blocks 1 to 5
+     - write 1 to 5
+     - write 0 to 4
+   * - 12
+     - next block
+     - read
+     - write 5
+   * - 13
+     - next block
+     - read
+     - read
+
+No edge has two accesses to one macro. Six blocks take twelve cycles, half
+the test-only rate, as the throughput requirement allows. A test-only block
+may use any cycle that no updating block has reserved.
+
+Forwarding depth
+~~~~~~~~~~~~~~~~
+
+Take a reader issued in cycle c and an older updating block of the same
+index issued in cycle c - d. The older block writes level 0 at edge
+c - d + 7 and the reader reads it at edge c + 1, so the reader sees the
+write in the macro only when d is 7 or more. At d = 6 the reader would have
+issued in the older block's reserved bubble, which cannot happen. That
+leaves d = 1 to 5, and each needs its own register, the four stage registers
+from merge to write for d = 1 to 4 and the write-hold register for d = 5.
+Five registers and the macro data make the 6:1 mux.
+
+Draw ordering
+~~~~~~~~~~~~~
+
+A block uses its coarse result only when its own draw is the oldest entry
+that the scoreboard holds. For example, an earlier drained draw left block
+5 at 0x2000 in every tile. Draw A (ALWAYS, write) has one primitive P1 that
+fully covers block 5 at 0x8000 and issues in cycle 0. Draw B (LESS, no write) has
+P2 at 0x6000 on block 5, issued in cycle 1. In draw order block 5 holds
+0x8000 when P2 is tested, so P2 passes.
+
+P2 reads level 1 at edge 1 and finds {0x2000, 0x2000}, because P1 writes
+level 1 only at edge 6. On that word the coarse test would cull P2. Draw A
+is still held, so P2 ignores the coarse result and reads level 0 at edge 2.
+Its match vector finds P1 at d = 1, the stage-3 register supplies
+{0x8000, 0x8000}, and P2's tiles pass. P1 leaves cycle 7 at edge 7, draw A
+closes, and blocks of draw B from cycle 8 on use their coarse results again,
+since level 1 then holds P1's write. The walker never waited.
+
+Survivors and retest
+~~~~~~~~~~~~~~~~~~~~
+
+Take a LESS primitive with tag 0x00ABCD, box (5, 3) to (20, 9) and zmin
+0x4003 whose first test passes. Its record is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - field
+     - value
+     - bits
+   * - tag
+     - 0x00ABCD
+     - [63:40]
+   * - box
+     - 5, 3, 20, 9
+     - [39:16] = 0x143509
+   * - direction
+     - 0 (less-type)
+     - [15]
+   * - depth
+     - zmin[15:1] = 0x2001
+     - [14:0]
+
+The whole record is 0x00ABCD1435092001. At bin end the retest depth is
+r = {0x2001, 0} = 0x4002, at or below zmin. A tile is culled when
+r > max, so a tile with a final max of 0x4001 is culled. A tile with max
+0x4002 is kept, although the exact zmin would have culled it. Rounding costs
+at most one depth step of culling and never culls a visible tile. For a
+greater-type primitive with zmax 0x1234 the record keeps 0x091A, and
+r = {0x091A, 1} = 0x1235, at or above zmax.
+
+Mask bits
+~~~~~~~~~
+
+A block lies inside one region, because a region is two blocks wide and two
+tall, so each block sets at most mask bit ``8*(by >> 1) + (bx >> 1)``. The
+box from tile (5, 3) to (20, 9) touches regions rx 0 to 2 and ry 0 and 1,
+so its possible mask bits are 0, 1, 2, 8, 9 and 10 (``mask_bits`` =
+0x0000000000000707 when every region passes). It issues 15 blocks, bx 1 to 5
+and by 0 to 2 (block indices 1 to 5, 17 to 21 and 33 to 37). Block 1, for
+example, has the touched mask 0xE000, that is block tiles (1, 3), (2, 3)
+and (3, 3), which are bin tiles (5, 3) to (7, 3).
+
+Sweep
+~~~~~
+
+At bin end the block drains, then the sweep reads one record a cycle and
+the walker issues its blocks as test-only, one a cycle with no bubbles. The
+sweep therefore takes about as many cycles as the survivors have blocks.
+A thousand survivors of four blocks each take about 4,000 cycles
+(3.6 us at 1.1 GHz). The worst case is 1,024 records that each cover the
+whole bin, 262,144 cycles or about 238 us, and input is held all that time.
+A held ``mask_ready`` stops the sweep as it stops the bin.
