@@ -1,0 +1,157 @@
+Integration of hzc
+==================
+
+``hzc`` is one hardened, flat block, and the raster engine carries one
+instance. It is an L whose bounding box is W wide and 0.75W tall. The
+northeast notch, 0.4W by 0.375W, belongs to the raster setup unit and holds
+no shapes on any layer of the block, so the setup unit drops into it. W is
+222 um (166.5 um tall) until RTL freeze and is then fixed from the
+synthesized area, as the plan's Floorplan section derives.
+
+The pins face their neighbours:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - pins
+     - edge
+     - faces
+   * - ``prim_*``
+     - notch's inner vertical edge
+     - raster setup unit
+   * - ``mask_*``
+     - south
+     - replay list writer
+   * - ``reg_*``, clocks, resets, scan
+     - west, below the level-0 bank row
+     - raster engine's register and test logic
+   * - VDD, VSS
+     - M9 straps over the L
+     - raster engine's grid
+
+Signals use M1 to M7, and M8 and M9 carry the block's power straps. The
+abstract blocks every layer over the L, so the raster engine routes no
+signals over the block.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - port
+     - ``func`` / ``shift``
+     - notes
+   * - ``clk_core``
+     - 0.909 ns / 10 ns
+     - enters at the middle of the west edge
+   * - ``clk_reg``
+     - 4.0 ns / 10 ns
+     - asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - low at least 16 ``clk_core`` cycles
+     - asynchronous, active low
+   * - ``rst_reg_n``
+     - low at least 4 ``clk_reg`` cycles
+     - asynchronous, active low
+
+Each reset is synchronized inside the block and may be given alone or
+together with the other, in any order. Every flop has a synchronous reset,
+so a clock must run while its reset is low. No port takes a transfer while
+the logic behind it is in reset. The interface document gives what each
+reset clears.
+
+Port budgets
+------------
+
+The budgets below are in ``func`` unless marked, with 27 ps setup and 8 ps
+hold uncertainty. Every port is registered at its pin inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 36
+
+   * - ports
+     - clock
+     - budget in and out
+     - notes
+   * - ``prim_*``
+     - ``clk_core``
+     - 365 ps
+     -
+   * - ``mask_*``
+     - ``clk_core``
+     - 455 ps
+     -
+   * - ``reg_*``
+     - ``clk_reg``
+     - 1.6 ns
+     -
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - by chain
+     - 5.0 ns
+     - ``shift`` only; chain 7 on ``clk_reg``
+
+The block is timed with ``BUFx4_ASAP7_75t_L`` driving every input and 4 fF
+on every output. Transitions are held to 80 ps on data nets and
+50 ps on clock nets.
+
+The registers, their addresses and the request/acknowledge rules are in the
+Registers section of "Interface of hzc".
+
+Scan
+----
+
+Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 are
+on ``clk_core`` and chain 7 on ``clk_reg``, and they shift at 100 MHz with
+``scan_en`` high. ``scan_en`` also opens every clock gate, and it must be 0
+in ``func``. The chains invert, and the chain table that comes with the
+layout gives each chain's length and parity.
+
+Power
+-----
+
+The static drop inside the block is held to 2% per rail, measured from its
+M9 pins. The raster engine's grid drop adds to it and must fit in the
+chip's own share. The macro power is 8.0 mW in all (1.2 mW for each level-0
+macro, 0.7 mW for each survivor macro and 0.4 mW for the level-1 macro).
+These are the specification's figures, because the kit's SRAM views carry
+no real power, so they are estimates. The standard-cell power will come
+from the testbench's workload activity and has not been computed yet.
+
+Hand-off views
+--------------
+
+The Makefile will build these views from a clean checkout. None of them is
+built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - view
+     - contents
+   * - GDS
+     - full layout of the block
+   * - abstract LEF
+     - outline as an L, pins, and blockages on M1 to M9 over the L only
+   * - Liberty
+     - timing models at SS 0.63 V 100 C with the aging derate, and at FF
+       0.77 V 0 C for hold
+   * - netlist
+     - Verilog netlist after the final ECO, scan chains included
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - the block's constraints for ``func`` and ``shift``
+   * - set-up script
+     - derives the tightened technology set-up from the installed kit
+       (aging derate, transition limits, clock layer rule)
+
+The timing models use the kit's only slow and fast corners. The automotive
+grade of the block rests on the 6% aging derate and the tighter limits
+applied at those corners, and models at other temperatures cannot be given
+with this kit. Figures that rest on the typical-only SRAM views are
+estimates.
