@@ -1,0 +1,81 @@
+// The input queue holds the primitive port's pin registers and an 8-entry
+// FIFO in front of the walker. prim_ready is a flop, raised only when the
+// FIFO has room for every word that can still arrive, which is the word in
+// the pin register, the word that may be taken in this cycle and the next
+// one. So the FIFO never overflows, and words flow at one per cycle while
+// the head is taken every cycle.
+module hzc_in_queue (
+    input  wire         clk,
+    input  wire         reset_early,
+    input  wire         reset,
+    input  wire         prim_valid,
+    output wire         prim_ready,
+    input  wire [127:0] prim_data,
+    input  wire         hold,
+    output wire         push,
+    output wire [127:0] push_data,
+    output wire         word_valid,
+    output wire [127:0] word_data,
+    input  wire         word_take,
+    output wire         empty
+);
+
+    localparam DEPTH = 8;
+
+    reg         ready;
+    reg         pin_valid;
+    reg [127:0] pin_data;
+    reg [127:0] entry [0:DEPTH-1];
+    reg [2:0]   write_pointer;
+    reg [2:0]   read_pointer;
+    reg [3:0]   count;
+
+    // Pin registers
+    always @(posedge clk) begin
+        if (reset)
+            pin_valid <= 1'b0;
+        else
+            pin_valid <= prim_valid & ready;
+    end
+
+    always @(posedge clk) begin
+        if (ready)
+            pin_data <= prim_data;
+    end
+
+    // FIFO
+    always @(posedge clk) begin
+        if (pin_valid)
+            entry[write_pointer] <= pin_data;
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            write_pointer <= 3'd0;
+            read_pointer <= 3'd0;
+            count <= 4'd0;
+        end else begin
+            write_pointer <= write_pointer + {2'd0, pin_valid};
+            read_pointer <= read_pointer + {2'd0, word_take};
+            count <= count + {3'd0, pin_valid} - {3'd0, word_take};
+        end
+    end
+
+    // Ready with room for the words in flight
+    wire [3:0] committed = count + {3'd0, pin_valid} + {3'd0, ready};
+
+    always @(posedge clk) begin
+        if (reset_early | reset)
+            ready <= 1'b0;
+        else
+            ready <= !hold & (committed < DEPTH);
+    end
+
+    assign prim_ready = ready;
+    assign push = pin_valid;
+    assign push_data = pin_data;
+    assign word_valid = (count != 4'd0);
+    assign word_data = entry[read_pointer];
+    assign empty = !pin_valid & (count == 4'd0);
+
+endmodule
