@@ -1,0 +1,166 @@
+// One level-0 bank's row of a block: read register, forwarding registers,
+// the 6:1 forwarding mux and four lanes. The read register takes the macro
+// data in cycle 2, or the clear depth for a block not yet written in the
+// bin. In cycle 3 each lane merges onto the youngest older update of the
+// same block, picked by a one-hot select registered in cycle 2, and the
+// merged row of an updating block then walks through stages 3 to 6 and the
+// write-hold register, which are the forwarding sources.
+module hzc_bank_slice (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         test_enable,
+    input  wire [127:0] read_data,
+    input  wire         level0_valid,
+    input  wire [15:0]  clear_depth,
+    input  wire         read_load,
+    input  wire [6:2]   stage_writer,
+    input  wire [5:0]   forward_match,
+    input  wire [2:0]   func,
+    input  wire [15:0]  zmin,
+    input  wire [15:0]  zmax,
+    input  wire         test,
+    input  wire         update,
+    input  wire         culled,
+    input  wire [3:0]   touched,
+    input  wire [3:0]   covered,
+    output wire [127:0] merged,
+    output wire [3:0]   pass,
+    output wire [127:0] write_data
+);
+
+    // Gated clocks of the wide registers
+    wire read_clock;
+    wire [6:3] stage_clock;
+    wire hold_clock;
+
+    hzc_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_load),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .gclk        (read_clock)
+    );
+
+    hzc_clock_gate u_stage3_gate (
+        .clk         (clk),
+        .enable      (stage_writer[2]),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .gclk        (stage_clock[3])
+    );
+
+    hzc_clock_gate u_stage4_gate (
+        .clk         (clk),
+        .enable      (stage_writer[3]),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .gclk        (stage_clock[4])
+    );
+
+    hzc_clock_gate u_stage5_gate (
+        .clk         (clk),
+        .enable      (stage_writer[4]),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .gclk        (stage_clock[5])
+    );
+
+    hzc_clock_gate u_stage6_gate (
+        .clk         (clk),
+        .enable      (stage_writer[5]),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .gclk        (stage_clock[6])
+    );
+
+    hzc_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (stage_writer[6]),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .gclk        (hold_clock)
+    );
+
+    // Read register
+    reg [127:0] read_row;
+
+    always @(posedge read_clock) begin
+        read_row <= level0_valid ? read_data : {4{clear_depth, clear_depth}};
+    end
+
+    // Forwarding select
+    reg [5:0] select;
+
+    always @(posedge clk) begin
+        select <= forward_match;
+    end
+
+    // Forwarding sources
+    reg [127:0] stage3_row;
+    reg [127:0] stage4_row;
+    reg [127:0] stage5_row;
+    reg [127:0] stage6_row;
+    reg [127:0] hold_row;
+
+    wire [127:0] source_row = ({128{select[0]}} & read_row)
+                            | ({128{select[1]}} & stage3_row)
+                            | ({128{select[2]}} & stage4_row)
+                            | ({128{select[3]}} & stage5_row)
+                            | ({128{select[4]}} & stage6_row)
+                            | ({128{select[5]}} & hold_row);
+
+    // Lanes
+    wire [127:0] lane_row;
+    wire [3:0]   lane_pass;
+
+    genvar column;
+    generate
+        for (column = 0; column < 4; column = column + 1) begin : g_lane
+            hzc_lane u_lane (
+                .tile    (source_row[32*column+31:32*column]),
+                .func    (func),
+                .zmin    (zmin),
+                .zmax    (zmax),
+                .test    (test),
+                .update  (update),
+                .culled  (culled),
+                .touched (touched[column]),
+                .covered (covered[column]),
+                .pass    (lane_pass[column]),
+                .merged  (lane_row[32*column+31:32*column])
+            );
+        end
+    endgenerate
+
+    // Merged row and its write path
+    reg [3:0] pass_bits;
+
+    always @(posedge clk) begin
+        pass_bits <= lane_pass;
+    end
+
+    always @(posedge stage_clock[3]) begin
+        stage3_row <= lane_row;
+    end
+
+    always @(posedge stage_clock[4]) begin
+        stage4_row <= stage3_row;
+    end
+
+    always @(posedge stage_clock[5]) begin
+        stage5_row <= stage4_row;
+    end
+
+    always @(posedge stage_clock[6]) begin
+        stage6_row <= stage5_row;
+    end
+
+    always @(posedge hold_clock) begin
+        hold_row <= stage6_row;
+    end
+
+    assign merged = stage3_row;
+    assign pass = pass_bits;
+    assign write_data = stage6_row;
+
+endmodule
