@@ -42,7 +42,7 @@ Architecture review
      - high
      - A write-hold register keeps each written word and its block index for
        one cycle after the write. The forwarding mux becomes 6:1.
-     - pipeline model, with a reader at every distance 1 to D; bench
+     - pipeline model, with a reader at every distance 1 to D, and bench
        ``review_r2`` at distance D - 1
    * - R3
      - The floorplan did not fit. At W = 222 um the long arm (133 um) could
@@ -72,7 +72,7 @@ Architecture review
      - The level-0 read moved to edge 1 behind the coarse test. Level 1 is
        written at edge 6 and level 0 at edge 7, in the one issue bubble that
        the updating block reserves. The queue is gone.
-     - pipeline model; placed timing of the cycle-1 path from the level-1
+     - pipeline model, and placed timing of the cycle-1 path from the level-1
        macro to the bank enables
    * - R6
      - A 4-bit draw id from the input aliased, so draw n and draw n + 16
@@ -82,7 +82,7 @@ Architecture review
      - The draw field is dropped. The scoreboard opens an entry on every
        change of depth function or write enable, in allocation order, and
        holds at most 16.
-     - scoreboard model; bench ``review_r6`` (a writing draw followed by a
+     - scoreboard model, and bench ``review_r6`` (a writing draw followed by a
        test-only draw of another function on the same blocks, and 17
        alternating draws in flight)
    * - R7

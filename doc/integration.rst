@@ -92,7 +92,7 @@ hold uncertainty. Every port is registered at its pin inside the block.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - by chain
      - 5.0 ns
-     - ``shift`` only; chain 7 on ``clk_reg``
+     - ``shift`` only, chain 7 on ``clk_reg``
 
 The block is timed with ``BUFx4_ASAP7_75t_L`` driving every input and 4 fF
 on every output. Transitions are held to 80 ps on data nets and

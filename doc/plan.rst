@@ -290,8 +290,9 @@ About 50,000 cells of about 6,000 um\ :sup:`2` bring the fill to
 14,780 um\ :sup:`2`. At 52% that needs 28,420 um\ :sup:`2` of core, and
 0.6W\ :sup:`2` = 28,420 um\ :sup:`2` gives W = 217.6 um. At W = 222 um the
 whole outline is 29,570 um\ :sup:`2` and the fill is 50% of it. The core
-margin and the tap cells take up the difference, so the fill over the L's
-core comes out near 52%. At freeze we solve the same equation with the
+margin takes up the difference. With 1.5 um on every side the L's core is
+(222 - 3) x (166.5 - 3) - 88.8 x 83.25 = 28,410 um\ :sup:`2`, and the fill
+is 52% of that. At freeze we solve the same equation with the
 scan-inserted area.
 
 The level-0 macros are 84 um tall and the short arm only 0.375W = 83.25 um,
@@ -317,7 +318,7 @@ north from the southwest corner of the outline, before the core margin.
    * - bank row
      - x 0 to 107, y 82.5 to 166.5
      - the four level-0 banks, flush with the north core edge, the first
-       flush with the west core edge; two facing pairs, ``MY`` then ``R0``,
+       flush with the west core edge, as two facing pairs (``MY`` then ``R0``)
        with a 20-um channel inside each pair for the bank slices and lanes
    * - input strip
      - x 107 to 133, y 83 to 166.5
@@ -436,9 +437,9 @@ minimum lengths come from what the reset window must cover:
      - 4 ``clk_reg`` cycles
      - The window must hold for the clock-gate latch and one cycle of reset,
        plus the lost sampling cycle, which is 3 cycles. The fourth is margin.
-       A window of at least 12 ns is long enough for the core half of the crossing to see
-       the request fall through its two-flop synchronizer (about 3 core
-       cycles, 2.7 ns).
+       A window of at least 12 ns is long enough for the core half of the
+       crossing to see the request fall through its two-flop synchronizer
+       (about 3 core cycles, 2.7 ns).
 
 Power grid
 ----------
@@ -455,9 +456,9 @@ Power grid
      - straps over the whole L. The M5 straps also cross the macros and
        reach their M4 supply pins.
    * - M8, M9
-     - straps; the block's supply pins are on M9
+     - straps, with the block's supply pins on M9
    * - M1 to M7
-     - signal routing; M8 and M9 carry power only
+     - signal routing (M8 and M9 carry power only)
 
 The macros' supply pins are horizontal M4 stripes across their full width,
 so a vertical M5 strap over a macro reaches them anywhere. Every macro must
@@ -682,11 +683,12 @@ Draw ordering
 ~~~~~~~~~~~~~
 
 A block uses its coarse result only when its own draw is the oldest entry
-that the scoreboard holds. For example, an earlier drained draw left block
-5 at 0x2000 in every tile. Draw A (ALWAYS, write) has one primitive P1 that
-fully covers block 5 at 0x8000 and issues in cycle 0. Draw B (LESS, no write) has
-P2 at 0x6000 on block 5, issued in cycle 1. In draw order block 5 holds
-0x8000 when P2 is tested, so P2 passes.
+that the scoreboard holds. For example, an earlier draw that has drained
+left block 5 at 0x2000 in every tile. Draw A (ALWAYS, write) has one
+primitive P1 that fully covers block 5 at 0x8000 and issues in cycle 0.
+Draw B (LESS, no write) has P2 (zmin = zmax = 0x6000) on block 5, issued in
+cycle 1. In draw order block 5 holds 0x8000 when P2 is tested, so P2
+passes.
 
 P2 reads level 1 at edge 1 and finds {0x2000, 0x2000}, because P1 writes
 level 1 only at edge 6. On that word the coarse test would cull P2. Draw A
