@@ -429,8 +429,10 @@ after the pin falls until 3 cycles after it rises.
        acknowledge. The core keeps running.
 
 The core reset's minimum covers the synchronizer, the clock-gate latch and
-one clock cycle of reset, and is long enough for the register side to see
-that the core was reset (about one ``clk_reg`` period and a synchronizer).
+one clock cycle of reset. It is also longer than one ``clk_reg`` period plus
+the setup of its synchronizer (about 4.1 ns against 14.5 ns), so the register
+side always sees that the core was reset and can end a read that the core
+will no longer answer.
 
 While the core logic is in reset ``prim_ready`` and ``mask_valid`` are low,
 from the first cycle on, and stay low until the cycle after it leaves reset.
