@@ -1,0 +1,137 @@
+# hzc functional mode (ps, fF)
+
+# core clock
+create_clock -name clk_core -period 909 [get_ports clk_core]
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# register clock
+create_clock -name clk_reg -period 4000 [get_ports clk_reg]
+set_clock_uncertainty -setup 27 [get_clocks clk_reg]
+set_clock_uncertainty -hold 8 [get_clocks clk_reg]
+
+# scan off
+# scan_en is low in functional use, which also leaves every clock gate to
+# its functional enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_inputs]
+set_load 4 [all_outputs]
+
+# variation and aging
+# Late cell delays carry 6% end-of-life aging on top of 5% OCV. Early
+# delays get no aging credit, so hold is checked against fresh cells.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay [expr {1.05 * 1.06}]
+set_timing_derate -late -net_delay 1.05
+
+# typical-only SRAM views
+# The kit gives these macros a typical view only, so their delays get 10%
+# each way in place of 5%, with the same aging on the late side.
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay [expr {1.10 * 1.06}] [get_lib_cells */$macro]
+}
+
+# transition limits
+set_max_transition 80 [current_design]
+set_max_transition -clock_path 50 [all_clocks]
+
+# port budgets from the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set reg_clock [at_mean_arrival clk_reg]
+
+# primitive input interface
+set prim_inputs [get_ports {prim_valid prim_data*}]
+set_input_delay {*}$core_clock -max 365 $prim_inputs
+set_input_delay {*}$core_clock -min 0 $prim_inputs
+set_output_delay {*}$core_clock -max 365 [get_ports prim_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports prim_ready]
+
+# mask output interface
+set mask_outputs [get_ports {mask_valid mask_bits* mask_tag*}]
+set_input_delay {*}$core_clock -max 455 [get_ports mask_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports mask_ready]
+set_output_delay {*}$core_clock -max 455 $mask_outputs
+set_output_delay {*}$core_clock -min 0 $mask_outputs
+
+# register port
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set reg_outputs [get_ports {reg_rdata* reg_ack}]
+set_input_delay {*}$reg_clock -max 1600 $reg_inputs
+set_input_delay {*}$reg_clock -min 0 $reg_inputs
+set_output_delay {*}$reg_clock -max 1600 $reg_outputs
+set_output_delay {*}$reg_clock -min 0 $reg_outputs
+
+# scan chains
+# Chains 0 to 6 hold the clk_core flops and chain 7 the clk_reg ones. Scan
+# data is static in this mode, but the ports keep the 40% share of their
+# chain's period that they have in shift, so they stay timed.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max [expr {0.4 * 909}] $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max [expr {0.4 * 909}] $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$reg_clock -max [expr {0.4 * 4000}] [get_ports {scan_in[7]}]
+set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$reg_clock -max [expr {0.4 * 4000}] [get_ports {scan_out[7]}]
+set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[7]}]
+
+# core reset pin
+# rst_core_n is asynchronous and feeds only the first stage of the core
+# reset synchronizer. We bound that wire to one core period, ignoring clock
+# latency, and drop its hold check, since the pin may change at any phase.
+set_max_delay -ignore_clock_latency 909 -from [get_ports rst_core_n]
+# No hold check on the asynchronous pin, as above.
+set_false_path -hold -from [get_ports rst_core_n]
+
+# register reset pin
+# As for the core reset, bounded to one register period.
+set_max_delay -ignore_clock_latency 4000 -from [get_ports rst_reg_n]
+# No hold check on the asynchronous pin.
+set_false_path -hold -from [get_ports rst_reg_n]
+
+# register to core synchronizers
+# The read request and the two CONTROL bits enter clk_core only through
+# two-flop synchronizers. The wire to each first stage is bounded to one
+# core period, ignoring clock latency, so that it cannot take the second
+# stage's settling time, and it has no hold check because the clocks are
+# asynchronous.
+set sync_to_core [get_cells {u_reg_cdc.u_request_sync.stage1* u_reg_cdc.u_control_sync.stage1*}]
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_reg] -to $sync_to_core
+# No hold check across asynchronous clocks.
+set_false_path -hold -from [get_clocks clk_reg] -to $sync_to_core
+
+# read select into the core hold register
+# The select is held from before the read request is raised until the
+# acknowledge returns, and the hold register loads only once the
+# synchronized request is seen, at least two core cycles later. One core
+# period bounds the skew between the select bits and the request.
+set select_to_core [get_cells u_reg_cdc.hold*]
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_reg] -to $select_to_core
+# No hold check, as the select is stable when the register loads.
+set_false_path -hold -from [get_clocks clk_reg] -to $select_to_core
+
+# core to register synchronizers
+# The read acknowledge and the core reset state reach clk_reg only through
+# two-flop synchronizers, bounded and without hold as on the way in.
+set sync_to_reg [get_cells {u_reg_cdc.u_acknowledge_sync.stage1* u_reg_cdc.u_core_reset_sync.stage1*}]
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_core] -to $sync_to_reg
+# No hold check across asynchronous clocks.
+set_false_path -hold -from [get_clocks clk_core] -to $sync_to_reg
+
+# held read data into the register port
+# The core hold register is loaded in the same core cycle as the
+# acknowledge is raised, and the register side takes it only after the
+# acknowledge has passed its synchronizer, at least one register period
+# later. One core period keeps the data well inside that window.
+# The read data registers are found from the pins that they drive.
+set data_to_reg [get_fanin -to [get_ports reg_rdata*] -flat -startpoints_only -only_cells]
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_core] -to $data_to_reg
+# No hold check, as the data is stable when the register loads.
+set_false_path -hold -from [get_clocks clk_core] -to $data_to_reg
