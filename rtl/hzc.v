@@ -96,6 +96,7 @@ module hzc (
     );
 
     // Tile walker
+    wire        word_held;
     wire        core_cull_enable;
     wire        core_retest_enable;
     wire        slot_reserved;
@@ -138,6 +139,7 @@ module hzc (
         .word_valid     (word_valid),
         .word_data      (word_data),
         .word_take      (word_take),
+        .word_held      (word_held),
         .record_valid   (record_valid),
         .record_data    (record_data),
         .record_take    (record_take),
@@ -504,7 +506,7 @@ module hzc (
     );
 
     // Status for the register file
-    wire        idle = input_empty & pipeline_empty & output_empty & !retest_running;
+    wire        idle = input_empty & !word_held & pipeline_empty & output_empty & !retest_running;
     wire [31:0] status = {5'd0, survivors, 7'd0, draws_held, 1'b0, idle, retest_running, bin_open};
 
     // Register file and its crossing

@@ -73,22 +73,9 @@ module hzc_issue (
 
     assign slot_reserved = reserved[1];
 
-    // Valid and writer flags, stages 0 to 6
     reg [6:0] valid;
     reg [6:1] writer;
     reg [3:0] read_rows;
-
-    always @(posedge clk) begin
-        if (reset) begin
-            valid <= 7'd0;
-            writer <= 6'd0;
-            read_rows <= 4'd0;
-        end else begin
-            valid <= {valid[5:0], issue_valid};
-            writer <= {writer[5:1], stage0_update & level0_read};
-            read_rows <= level0_read ? stage0_rows : 4'd0;
-        end
-    end
 
     // Gated clocks of the wide stages
     wire [2:0] payload_clock;
@@ -149,6 +136,19 @@ module hzc_issue (
         stage0_retest <= issue_retest;
         stage0_storable <= issue_storable;
         stage0_record <= issue_record;
+    end
+
+    // Valid and writer flags, stages 0 to 6
+    always @(posedge clk) begin
+        if (reset) begin
+            valid <= 7'd0;
+            writer <= 6'd0;
+            read_rows <= 4'd0;
+        end else begin
+            valid <= {valid[5:0], issue_valid};
+            writer <= {writer[5:1], stage0_update & level0_read};
+            read_rows <= level0_read ? stage0_rows : 4'd0;
+        end
     end
 
     // Stage 1, level-0 data arrives

@@ -27,11 +27,12 @@ module hzc_scoreboard (
     wire joining = primitive_word & !opening;
     wire [3:0] newest = youngest + 4'd1;
 
-    // Oldest entry after this cycle's changes
-    wire [4:0] oldest_count = count[oldest]
-                            + {4'd0, joining & (oldest == youngest)}
-                            - {4'd0, finish};
-    wire closing = (held != 5'd0) & (oldest_count == 5'd0) & ((oldest != youngest) | opening);
+    // The oldest entry closes when its last primitive finishes, or when it
+    // is already empty and stops being the youngest
+    wire [4:0] oldest_count = count[oldest];
+    wire oldest_joined = joining & (oldest == youngest);
+    wire emptied = finish ? (oldest_count == 5'd1) : (oldest_count == 5'd0);
+    wire closing = (held != 5'd0) & emptied & !oldest_joined & ((oldest != youngest) | opening);
 
     integer entry;
 
@@ -61,7 +62,10 @@ module hzc_scoreboard (
                 oldest <= oldest + 4'd1;
             if (opening)
                 youngest <= newest;
-            held <= held + {4'd0, opening} - {4'd0, closing};
+            if (opening & !closing)
+                held <= held + 5'd1;
+            else if (closing & !opening)
+                held <= held - 5'd1;
         end
     end
 
@@ -70,9 +74,9 @@ module hzc_scoreboard (
             youngest_state <= push_state;
     end
 
-    // Two more words can reach the queue after hold is seen, and each may
-    // open an entry, so hold rises at 15 to keep the count within 16.
-    assign hold = (held + {4'd0, opening}) >= 5'd15;
+    // Three more words can enter the queue after hold is raised, and each
+    // may open an entry, so hold rises at 14 to keep the count within 16.
+    assign hold = (held >= 5'd14);
     assign oldest_draw = oldest;
     assign draws_held = held;
 

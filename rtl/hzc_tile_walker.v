@@ -14,6 +14,7 @@ module hzc_tile_walker (
     input  wire [127:0] word_data,
     // verilator lint_on UNUSEDSIGNAL
     output wire         word_take,
+    output wire         word_held,
     input  wire         record_valid,
     input  wire [63:0]  record_data,
     output wire         record_take,
@@ -65,28 +66,73 @@ module hzc_tile_walker (
 
     wire sweeping = (mode == SWEEP);
 
+    // Current word, taken from the head of the input queue so that the
+    // queue's read mux stays out of the block decode
+    reg         current_valid;
+    reg [1:0]   kind;
+    reg [23:0]  word_tag;
+    reg [2:0]   word_func;
+    reg         word_write;
+    reg [15:0]  word_zmin;
+    reg [15:0]  word_zmax;
+    reg [23:0]  word_box;
+    reg [23:0]  word_cover;
+    reg         word_cover_valid;
+
+    wire finished;
+    wire take = word_valid & (!current_valid | finished);
+    wire current_clock;
+
+    hzc_clock_gate u_current_gate (
+        .clk         (clk),
+        .enable      (take),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .gclk        (current_clock)
+    );
+
+    always @(posedge clk) begin
+        if (reset)
+            current_valid <= 1'b0;
+        else if (take)
+            current_valid <= 1'b1;
+        else if (finished)
+            current_valid <= 1'b0;
+    end
+
+    always @(posedge current_clock) begin
+        kind <= word_data[127:126];
+        word_tag <= word_data[125:102];
+        word_func <= word_data[101:99];
+        word_write <= word_data[98];
+        word_zmin <= word_data[97:82];
+        word_zmax <= word_data[81:66];
+        word_box <= word_data[65:42];
+        word_cover <= word_data[41:18];
+        word_cover_valid <= word_data[17];
+    end
+
     // Source primitive
-    wire [1:0] kind = word_data[127:126];
-    wire head_primitive = (mode == RUN) & word_valid & (kind == 2'd0);
+    wire word_primitive = (mode == RUN) & current_valid & (kind == 2'd0);
     wire record_greater = record_data[15];
     wire [15:0] record_depth = {record_data[14:0], record_greater};
 
-    wire [23:0] tag = sweeping ? record_data[63:40] : word_data[125:102];
-    wire [2:0]  func = sweeping ? (record_greater ? 3'd6 : 3'd3) : word_data[101:99];
-    wire        write = !sweeping & word_data[98];
-    wire [15:0] zmin = sweeping ? record_depth : word_data[97:82];
-    wire [15:0] zmax = sweeping ? record_depth : word_data[81:66];
-    wire [23:0] box = sweeping ? record_data[39:16] : word_data[65:42];
-    wire        cover_valid = !sweeping & word_data[17];
+    wire [23:0] tag = sweeping ? record_data[63:40] : word_tag;
+    wire [2:0]  func = sweeping ? (record_greater ? 3'd6 : 3'd3) : word_func;
+    wire        write = !sweeping & word_write;
+    wire [15:0] zmin = sweeping ? record_depth : word_zmin;
+    wire [15:0] zmax = sweeping ? record_depth : word_zmax;
+    wire [23:0] box = sweeping ? record_data[39:16] : word_box;
+    wire        cover_valid = !sweeping & word_cover_valid;
 
     wire [5:0] x0 = box[23:18];
     wire [5:0] y0 = box[17:12];
     wire [5:0] x1 = box[11:6];
     wire [5:0] y1 = box[5:0];
-    wire [5:0] cover_x0 = word_data[41:36];
-    wire [5:0] cover_y0 = word_data[35:30];
-    wire [5:0] cover_x1 = word_data[29:24];
-    wire [5:0] cover_y1 = word_data[23:18];
+    wire [5:0] cover_x0 = word_cover[23:18];
+    wire [5:0] cover_y0 = word_cover[17:12];
+    wire [5:0] cover_x1 = word_cover[11:6];
+    wire [5:0] cover_y1 = word_cover[5:0];
 
     // Block position
     reg       started;
@@ -135,7 +181,8 @@ module hzc_tile_walker (
     wire [3:0] block_draw = (started | !new_draw) ? draw : draw + 4'd1;
 
     // Block flags
-    wire any_touched = |touched;
+    // Every block between the box's first and last has a touched tile
+    wire any_touched = !empty_box;
     wire less_type = (func == 3'd1) | (func == 3'd3);
     wire greater_type = (func == 3'd4) | (func == 3'd6);
     wire updating = write & (func != 3'd0) & (func != 3'd2);
@@ -145,14 +192,14 @@ module hzc_tile_walker (
     wire update = open & updating & any_touched;
     wire test = open & bin_cull;
     wire read = open & any_touched & ((test & needs_data) | update);
-    wire coarse = read & test & coarse_rule & !sweeping & (block_draw == oldest_draw);
+    wire coarse = read & test & coarse_rule & !sweeping;
     wire storable = open & !sweeping & bin_retest & (less_type | greater_type);
     wire [14:0] depth = greater_type ? zmax[15:1] : zmin[15:1];
 
     // Issue decision
     reg [4:0] credits;
 
-    wire walking = head_primitive | (sweeping & record_valid);
+    wire walking = word_primitive | (sweeping & record_valid);
     wire load = walking & !slot_reserved & (started | (credits != 5'd0));
     wire first_load = load & !started;
 
@@ -185,7 +232,7 @@ module hzc_tile_walker (
     end
 
     // Bin words
-    wire control = (mode == RUN) & word_valid & (kind != 2'd0);
+    wire control = (mode == RUN) & current_valid & (kind != 2'd0);
     wire drop = control & ((kind == 2'd3) | ((kind == 2'd2) & !open));
     wire ending = control & (kind != 2'd3) & open & pipeline_empty;
     wire beginning = control & (kind == 2'd1) & !open & pipeline_empty;
@@ -219,7 +266,7 @@ module hzc_tile_walker (
 
     always @(posedge clk) begin
         if (beginning) begin
-            clear <= word_data[97:82];
+            clear <= word_zmin;
             bin_cull <= cull_enable;
             bin_retest <= retest_enable;
         end
@@ -246,7 +293,7 @@ module hzc_tile_walker (
     always @(posedge clk) begin
         if (reset | beginning)
             primitives <= 32'd0;
-        else if (head_primitive & load & last_block)
+        else if (word_primitive & load & last_block)
             primitives <= primitives + 32'd1;
     end
 
@@ -262,6 +309,7 @@ module hzc_tile_walker (
     reg        read_reg;
     reg        update_reg;
     reg        coarse_reg;
+    reg [3:0]  draw_reg;
     reg        first_reg;
     reg        last_reg;
     reg        retest_reg;
@@ -296,6 +344,7 @@ module hzc_tile_walker (
         read_reg <= read;
         update_reg <= update;
         coarse_reg <= coarse;
+        draw_reg <= block_draw;
         first_reg <= !started;
         last_reg <= last_block;
         retest_reg <= sweeping;
@@ -304,7 +353,9 @@ module hzc_tile_walker (
     end
 
     // Outputs
-    assign word_take = (head_primitive & load & last_block) | drop | beginning;
+    assign finished = (word_primitive & load & last_block) | drop | beginning;
+    assign word_take = take;
+    assign word_held = current_valid;
     assign record_take = sweeping & load & last_block;
     assign sweep_start = ending;
 
@@ -325,7 +376,8 @@ module hzc_tile_walker (
     assign issue_test = test_reg;
     assign issue_read = read_reg;
     assign issue_update = update_reg;
-    assign issue_coarse = coarse_reg;
+    // Only the oldest draw may cull on level 1
+    assign issue_coarse = coarse_reg & (draw_reg == oldest_draw);
     assign issue_first = first_reg;
     assign issue_last = last_reg;
     assign issue_retest = retest_reg;
