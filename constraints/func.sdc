@@ -86,15 +86,16 @@ set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[7]}]
 # rst_core_n is asynchronous and feeds only the first stage of the core
 # reset synchronizer. We bound that wire to one core period, ignoring clock
 # latency, and drop its hold check, since the pin may change at any phase.
-# The zero input delay only gives the timer an arrival to bound.
-set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
+# The zero input delay only gives the timer an arrival to bound, and it
+# takes no reference pin, because the bound ignores clock latency.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 909 -from [get_ports rst_core_n]
 # No hold check on the asynchronous pin, as above.
 set_false_path -hold -from [get_ports rst_core_n]
 
 # register reset pin
 # As for the core reset, bounded to one register period.
-set_input_delay {*}$reg_clock 0 [get_ports rst_reg_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports rst_reg_n]
 # No hold check on the asynchronous pin.
 set_false_path -hold -from [get_ports rst_reg_n]

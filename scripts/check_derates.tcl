@@ -1,5 +1,5 @@
 # Aging derates and transition limits of one mode SDC, run in sta:
-#   HZC_SDC=constraints/func.sdc [HZC_NETLIST=build/hzc/1_synth.v] sta -no_splash -exit scripts/check_derates.tcl
+#   HZC_SDC=constraints/func.sdc [HZC_NETLIST=build/hzc/synth.v] sta -no_splash -exit scripts/check_derates.tcl
 
 set ocv 0.05
 set aging 0.06
@@ -28,7 +28,7 @@ if {![info exists ::env(HZC_SDC)]} {
   exit 1
 }
 set sdc $::env(HZC_SDC)
-set netlist build/hzc/1_synth.v
+set netlist build/hzc/synth.v
 if {[info exists ::env(HZC_NETLIST)]} {
   set netlist $::env(HZC_NETLIST)
 }
