@@ -1,14 +1,13 @@
 # Technology set-up of hzc on the installed ASAP7 kit
 
-# The aging derate, the hold rule and the transition limits are in the mode
-# SDCs, because sign-off reads only the SDC on top of the kit. They tighten
-# the kit as follows, and every flow stage reads them from there too:
-#   late cell delay 1.05 x 1.06 (kit 1.0), SRAM views 1.10 x 1.06
-#   early delay 0.95, SRAM views 0.90, with no aging credit (kit 1.0)
-#   80 ps on data and 50 ps on clock paths (kit 320 ps, SRAM views 227 ps)
-# The timer and the resizer take the smaller of a Liberty and an SDC limit,
-# so no kit limit is loosened. This file sets what the flow needs besides,
-# in an openroad session that has read the kit's LEF, Liberty and RC.
+# aging, hold and transition limits
+# These are in the mode SDCs, because sign-off reads only the SDC on top of
+# the kit, and every flow stage reads them there too. Each tightens the
+# kit: late cell delays 1.05 x 1.06, and 1.10 x 1.06 on the SRAM views,
+# where the kit has none; early delays 0.95 and 0.90 with no aging credit;
+# 80 ps on data and 50 ps on clock paths against the kit's 320 ps (227 ps
+# on the SRAM views). The timer takes the smaller of a Liberty and an SDC
+# limit, so no kit limit is loosened.
 
 set kit_tech [ord::get_db_tech]
 if {$kit_tech eq "NULL"} {
@@ -16,9 +15,11 @@ if {$kit_tech eq "NULL"} {
 }
 
 # clock layers
-# The kit lets clock nets use M4 to M7. Above the leaf level they are held
-# to M5 and M6 here, and the global router applies this range only to clock
-# nets that drive no register, so leaf nets keep the signal range.
+# Clock nets otherwise share the signal range (M2 to M7 in this flow, M4 to
+# M7 in the kit's own flow). Above the leaf level they are held to M5 and
+# M6, which must lie inside that range. The global router applies the
+# clock range only to clock nets that drive no register, so leaf nets keep
+# the signal range.
 set clock_layers {M5 M6}
 set levels {}
 foreach name $clock_layers {
@@ -28,8 +29,11 @@ foreach name $clock_layers {
   }
   lappend levels [$layer getRoutingLevel]
 }
-if {[lindex $levels 1] != [lindex $levels 0] + 1} {
-  error "tech_setup: $clock_layers are not adjacent routing layers in the kit"
+set block [ord::get_db_block]
+set lowest [$block getMinRoutingLayer]
+set highest [$block getMaxRoutingLayer]
+if {$lowest > 0 && $highest > 0 && ([lindex $levels 0] < $lowest || [lindex $levels 1] > $highest)} {
+  error "tech_setup: $clock_layers lie outside the signal layers $lowest to $highest"
 }
 set_routing_layers -clock [join $clock_layers -]
 
