@@ -38,7 +38,19 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=selfcheck",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=partial +seed=3",
+      "+test=spill +seed=4",
+      "+test=bins +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=registers +seed=7",
+      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=review"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/hzc_model.sv",
