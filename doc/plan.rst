@@ -106,7 +106,7 @@ cycle n.
      - walker register drives the level-1 address; level-1 read at edge 0
    * - 1
      - level-1 data and valid bit, coarse test, level-0 address and enable
-       to all four banks; level-0 read at edge 1, left out for a culled block
+       to the banks; level-0 read at edge 1, left out for a culled block
    * - 2
      - level-0 data and valid bit into the bank read registers; forwarding
        match vector
@@ -120,6 +120,13 @@ cycle n.
      - level-0 write at edge 7
 
 Both levels read, merge and write in exactly 6 cycles (D = 6).
+
+A block reads only what its result depends on. The level-1 read is made for
+a block that may use its coarse result. A test-only block enables the banks
+of its touched tile rows, and an updating block enables all four, because
+its write carries the whole merged block. Blocks outside a bin, test-only
+blocks of a bin with ``CULL_EN`` clear, and test-only NEVER and ALWAYS
+blocks read nothing, since every tile's result is known without the depth.
 
 Test-only blocks issue every cycle. A block that updates reserves issue cycle
 6 after its own and nothing issues then. Because the level-0 read trails the
@@ -189,6 +196,12 @@ LESS, for example). The coarse result is then ignored and the block always
 reads level 0, where forwarding keeps the result exact. The walker never
 waits for a write-back.
 
+The coarse result gates the level-0 read in cycle 1, as the pipeline table
+gives. The rule, the valid bit and the result for the clear depth are all
+registered at edge 0, so the path from the level-1 macro is two 16-bit
+comparisons, a select by the valid bit and the bank enables. The fallback
+of reading level 0 for every block is not used.
+
 Ordering
 --------
 
@@ -198,8 +211,10 @@ order, at most 16. An entry opens when a primitive is taken at the input
 with a func or write that differs from the youngest entry's (or when none
 is held), and counts the draw's primitives that are not finished. A
 primitive finishes when its last block leaves cycle 7. An entry closes when
-its count is zero and it is not the youngest. ``prim_ready`` is low while 16
-entries are held, so the 17th draw waits at the input.
+its count is zero and it is not the youngest. The scoreboard holds
+``prim_ready`` low from 14 entries on, because three more words can still
+enter the input queue after that and each may open an entry. So at most 16
+entries are held, and the 17th draw waits at the input.
 
 A block may use its coarse result only when its own draw is the oldest entry
 held, that is when no older draw has a block in the pipeline. The first
@@ -226,10 +241,11 @@ The walker reserves a place in the mask queue for each primitive when it
 issues its first block, and the place is given back when the mask leaves
 the block or the primitive is stored. So the pipeline never stalls.
 
-At bin end the sweep reads the records in order, one a cycle, through a
-pipeline register at the inner corner, and hands each to the walker as a
-test-only retest primitive. Its blocks use the strict rule of the interface
-document, always read level 0 and never write. The masks leave through the
+At bin end the sweep reads the records in order, one a cycle, into a
+two-entry buffer at the inner corner, and hands each to the walker as a
+test-only retest primitive. A read is issued only when the buffer has room
+for its data. The retest blocks use the strict rule of the interface
+document, are never coarse-culled and never write. The masks leave through the
 mask queue as usual. Input is held until the last survivor's mask has been
 decided.
 
