@@ -106,31 +106,33 @@ set_false_path -hold -from [get_ports rst_reg_n]
 
 # register to core synchronizers
 # The read request and the two CONTROL bits enter clk_core only through
-# two-flop synchronizers. The wire to each first stage keeps its
-# functional bound of one core period, ignoring clock latency, and it has
-# no hold check because the clocks are asynchronous.
-set sync_to_core [get_cells {u_reg_cdc.u_request_sync.stage1* u_reg_cdc.u_control_sync.stage1*}]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_reg] -to $sync_to_core
+# two-flop synchronizers, and the acknowledge and the core's recovery flag
+# return the same way. The exceptions name the D pins of all their first
+# stages, and each takes only those clocked on its far side. The scan
+# inputs of the same flops are left out, as chain paths stay in one clock
+# and keep their checks.
+set sync_first_stages [get_pins u_reg_cdc.u_*_sync.stage1*/D]
+# The wire into each first stage keeps its functional bound of one core
+# period, ignoring clock latency.
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_reg] -to $sync_first_stages
 # No hold check across asynchronous clocks.
-set_false_path -hold -from [get_clocks clk_reg] -to $sync_to_core
+set_false_path -hold -from [get_clocks clk_reg] -to $sync_first_stages
 
 # read select into the core hold register
 # The select is held from before the read request is raised until the
 # acknowledge returns, and the hold register loads only once the
 # synchronized request is seen, at least two core cycles later. The
 # functional bound of one core period is kept.
-set select_to_core [get_cells u_reg_cdc.hold*]
+set select_to_core [get_pins u_reg_cdc.hold*/D]
 set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_reg] -to $select_to_core
 # No hold check, as the select is stable when the register loads.
 set_false_path -hold -from [get_clocks clk_reg] -to $select_to_core
 
 # core to register synchronizers
-# The read acknowledge and the core reset state reach clk_reg only through
-# two-flop synchronizers, bounded and without hold as on the way in.
-set sync_to_reg [get_cells {u_reg_cdc.u_acknowledge_sync.stage1* u_reg_cdc.u_core_reset_sync.stage1*}]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_core] -to $sync_to_reg
+# Bounded and without hold as on the way in.
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_core] -to $sync_first_stages
 # No hold check across asynchronous clocks.
-set_false_path -hold -from [get_clocks clk_core] -to $sync_to_reg
+set_false_path -hold -from [get_clocks clk_core] -to $sync_first_stages
 
 # held read data into the register port
 # The core hold register is loaded in the same core cycle as the
@@ -138,7 +140,8 @@ set_false_path -hold -from [get_clocks clk_core] -to $sync_to_reg
 # acknowledge has passed its synchronizer, at least one register period
 # later. The functional bound of one core period is kept.
 # The read data registers are found from the pins that they drive.
-set data_to_reg [get_fanin -to [get_ports reg_rdata*] -flat -startpoints_only -only_cells]
+set rdata_registers [get_fanin -to [get_ports reg_rdata*] -flat -startpoints_only -only_cells]
+set data_to_reg [get_pins -of_objects $rdata_registers -filter "name == D"]
 set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_core] -to $data_to_reg
 # No hold check, as the data is stable when the register loads.
 set_false_path -hold -from [get_clocks clk_core] -to $data_to_reg

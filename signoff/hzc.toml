@@ -7,6 +7,16 @@ synth = "build/hzc/synth.v"
 odb = "build/hzc/final.odb"
 gds = "build/hzc/final.gds"
 
+# kit memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -55,6 +65,17 @@ modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# ignored input bits
+[[allow]]
+what = "unread_input"
+names = ["prim_data[0]", "prim_data[1]", "prim_data[2]", "prim_data[3]", "prim_data[4]", "prim_data[5]", "prim_data[6]", "prim_data[7]", "prim_data[8]", "prim_data[9]", "prim_data[10]", "prim_data[11]", "prim_data[12]", "prim_data[13]", "prim_data[14]", "prim_data[15]", "prim_data[16]"]
+reason = "bits 16 to 0 of the primitive word are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "CONTROL, the only writable register, has two bits"
+
 # scan
 # The chains are stitched after placement. scan_en is in the RTL already,
 # where it opens the clock gates, and is held low to compare the netlists.
@@ -66,27 +87,21 @@ reason = "scan flops and chains are added by the flow after synthesis"
 
 # reset pins
 # Each is taken only by the first stage of its own domain's reset
-# synchronizer. Shift has an entry of its own, since scan reaches the same
-# flops there.
+# synchronizer. The entry holds in func alone, since shift only moves the
+# chains and is not searched.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins into three-flop reset synchronizers"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "asynchronous reset pins into three-flop reset synchronizers, scan on their other input"
-
 # register crossing
-# The request and acknowledge flops go by the net names that synthesis
-# gives them, the d inputs of their synchronizers.
+# The request, acknowledge and recovery flops go by the net names that
+# synthesis gives them, the d inputs of their synchronizers.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_cdc.u_request_sync.d", "cull_enable", "retest_enable", "u_reg_cdc.u_acknowledge_sync.d", "u_core_reset.stage3"]
-reason = "read request and CONTROL into clk_core, read acknowledge and core reset state into clk_reg, each a level through two flops"
+from = ["u_reg_cdc.u_*_sync.d", "cull_enable", "retest_enable"]
+reason = "read request and CONTROL into clk_core, read acknowledge and core recovery flag into clk_reg, each a level through two flops"
 
 [[crossing]]
 scheme = "qualified"
