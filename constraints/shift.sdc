@@ -12,8 +12,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk_reg]
 
 # scan on
 # scan_en is high for the whole of shift, which also opens every clock
-# gate. Capture is not a mode of its own, so the enable never switches
-# inside a timed cycle.
+# gate. Capture has no mode of its own, so the paths from scan_en are timed
+# in neither mode, and the test controller must let it settle for a whole
+# shift period before the next clock edge.
 set_case_analysis 1 [get_ports scan_en]
 
 # port drive and load
