@@ -197,6 +197,7 @@ module hzc (
     wire [6:2]   stage_writer;
     wire [3:0]   read_load;
     wire [5:0]   forward_match;
+    wire         lane_load;
 
     wire [2:0]   lane_func;
     wire [15:0]  lane_zmin;
@@ -250,6 +251,7 @@ module hzc (
         .read_load      (read_load),
         .stage_writer   (stage_writer),
         .forward_match  (forward_match),
+        .lane_load      (lane_load),
         .lane_func      (lane_func),
         .lane_zmin      (lane_zmin),
         .lane_zmax      (lane_zmax),
@@ -307,6 +309,7 @@ module hzc (
         .read_load     (read_load[0]),
         .stage_writer  (stage_writer),
         .forward_match (forward_match),
+        .lane_load     (lane_load),
         .func          (lane_func),
         .zmin          (lane_zmin),
         .zmax          (lane_zmax),
@@ -330,6 +333,7 @@ module hzc (
         .read_load     (read_load[1]),
         .stage_writer  (stage_writer),
         .forward_match (forward_match),
+        .lane_load     (lane_load),
         .func          (lane_func),
         .zmin          (lane_zmin),
         .zmax          (lane_zmax),
@@ -353,6 +357,7 @@ module hzc (
         .read_load     (read_load[2]),
         .stage_writer  (stage_writer),
         .forward_match (forward_match),
+        .lane_load     (lane_load),
         .func          (lane_func),
         .zmin          (lane_zmin),
         .zmax          (lane_zmax),
@@ -376,6 +381,7 @@ module hzc (
         .read_load     (read_load[3]),
         .stage_writer  (stage_writer),
         .forward_match (forward_match),
+        .lane_load     (lane_load),
         .func          (lane_func),
         .zmin          (lane_zmin),
         .zmax          (lane_zmax),

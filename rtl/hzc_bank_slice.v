@@ -1,5 +1,5 @@
 // One level-0 bank's row of a block: read register, forwarding registers,
-// the 6:1 forwarding mux and four lanes. The read register takes the macro
+// the 6:1 forwarding mux and four lanes with their own control registers. The read register takes the macro
 // data in cycle 2, or the clear depth for a block not yet written in the
 // bin. In cycle 3 each lane merges onto the youngest older update of the
 // same block, picked by a one-hot select registered in cycle 2, and the
@@ -15,6 +15,7 @@ module hzc_bank_slice (
     input  wire         read_load,
     input  wire [6:2]   stage_writer,
     input  wire [5:0]   forward_match,
+    input  wire         lane_load,
     input  wire [2:0]   func,
     input  wire [15:0]  zmin,
     input  wire [15:0]  zmax,
@@ -88,11 +89,40 @@ module hzc_bank_slice (
         read_row <= level0_valid ? read_data : {4{clear_depth, clear_depth}};
     end
 
-    // Forwarding select
-    reg [5:0] select;
+    // Forwarding select and lane controls, a copy in each slice
+    wire lane_clock;
+
+    hzc_clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (lane_load),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .gclk        (lane_clock)
+    );
+
+    reg [5:0]  select;
+    reg [2:0]  lane_func;
+    reg [15:0] lane_zmin;
+    reg [15:0] lane_zmax;
+    reg        lane_test;
+    reg        lane_update;
+    reg        lane_culled;
+    reg [3:0]  lane_touched;
+    reg [3:0]  lane_covered;
 
     always @(posedge clk) begin
         select <= forward_match;
+    end
+
+    always @(posedge lane_clock) begin
+        lane_func <= func;
+        lane_zmin <= zmin;
+        lane_zmax <= zmax;
+        lane_test <= test;
+        lane_update <= update;
+        lane_culled <= culled;
+        lane_touched <= touched;
+        lane_covered <= covered;
     end
 
     // Forwarding sources
@@ -102,12 +132,14 @@ module hzc_bank_slice (
     reg [127:0] stage6_row;
     reg [127:0] hold_row;
 
-    wire [127:0] source_row = ({128{select[0]}} & read_row)
-                            | ({128{select[1]}} & stage3_row)
-                            | ({128{select[2]}} & stage4_row)
-                            | ({128{select[3]}} & stage5_row)
-                            | ({128{select[4]}} & stage6_row)
-                            | ({128{select[5]}} & hold_row);
+    // The stage-3 source closes the back-to-back loop through the lanes, so
+    // it enters the mux last and the other five are combined ahead of it.
+    wire [127:0] older_row = ({128{select[0]}} & read_row)
+                           | ({128{select[2]}} & stage4_row)
+                           | ({128{select[3]}} & stage5_row)
+                           | ({128{select[4]}} & stage6_row)
+                           | ({128{select[5]}} & hold_row);
+    wire [127:0] source_row = select[1] ? stage3_row : older_row;
 
     // Lanes
     wire [127:0] lane_row;
@@ -118,14 +150,14 @@ module hzc_bank_slice (
         for (column = 0; column < 4; column = column + 1) begin : g_lane
             hzc_lane u_lane (
                 .tile    (source_row[32*column+31:32*column]),
-                .func    (func),
-                .zmin    (zmin),
-                .zmax    (zmax),
-                .test    (test),
-                .update  (update),
-                .culled  (culled),
-                .touched (touched[column]),
-                .covered (covered[column]),
+                .func    (lane_func),
+                .zmin    (lane_zmin),
+                .zmax    (lane_zmax),
+                .test    (lane_test),
+                .update  (lane_update),
+                .culled  (lane_culled),
+                .touched (lane_touched[column]),
+                .covered (lane_covered[column]),
                 .pass    (lane_pass[column]),
                 .merged  (lane_row[32*column+31:32*column])
             );

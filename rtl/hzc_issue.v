@@ -44,6 +44,7 @@ module hzc_issue (
     output wire [3:0]  read_load,
     output wire [6:2]  stage_writer,
     output wire [5:0]  forward_match,
+    output wire        lane_load,
     output wire [2:0]  lane_func,
     output wire [15:0] lane_zmin,
     output wire [15:0] lane_zmax,
@@ -182,15 +183,9 @@ module hzc_issue (
         stage1_record <= stage0_record;
     end
 
-    // Stage 2, lanes
+    // Stage 2, lanes; the bank slices keep their own copies of the lane
+    // fields, so only the mask unit's fields stay here
     reg [7:0]  stage2_index;
-    reg [15:0] stage2_touched;
-    reg [15:0] stage2_covered;
-    reg [2:0]  stage2_func;
-    reg [15:0] stage2_zmin;
-    reg [15:0] stage2_zmax;
-    reg        stage2_test;
-    reg        stage2_culled;
     reg        stage2_first;
     reg        stage2_last;
     reg        stage2_retest;
@@ -199,13 +194,6 @@ module hzc_issue (
 
     always @(posedge payload_clock[2]) begin
         stage2_index <= stage1_index;
-        stage2_touched <= stage1_touched;
-        stage2_covered <= stage1_covered;
-        stage2_func <= stage1_func;
-        stage2_zmin <= stage1_zmin;
-        stage2_zmax <= stage1_zmax;
-        stage2_test <= stage1_test;
-        stage2_culled <= stage1_culled;
         stage2_first <= stage1_first;
         stage2_last <= stage1_last;
         stage2_retest <= stage1_retest;
@@ -264,14 +252,15 @@ module hzc_issue (
     assign read_load = read_rows;
     assign stage_writer = writer[6:2];
 
-    assign lane_func = stage2_func;
-    assign lane_zmin = stage2_zmin;
-    assign lane_zmax = stage2_zmax;
-    assign lane_test = stage2_test;
-    assign lane_update = writer[2];
-    assign lane_culled = stage2_culled;
-    assign lane_touched = stage2_touched;
-    assign lane_covered = stage2_covered;
+    assign lane_load = valid[1];
+    assign lane_func = stage1_func;
+    assign lane_zmin = stage1_zmin;
+    assign lane_zmax = stage1_zmax;
+    assign lane_test = stage1_test;
+    assign lane_update = writer[1];
+    assign lane_culled = stage1_culled;
+    assign lane_touched = stage1_touched;
+    assign lane_covered = stage1_covered;
 
     assign block_valid = valid[2];
     // A block lies in one region, bit 8 * (by >> 1) + (bx >> 1)
