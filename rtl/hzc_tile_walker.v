@@ -113,6 +113,8 @@ module hzc_tile_walker (
     end
 
     // Source primitive
+    // A survivor is culled where r > max (less-type) or r < min, which is the
+    // LEQUAL or GEQUAL rule with both depths at r, so a record walks as such.
     wire word_primitive = (mode == RUN) & current_valid & (kind == 2'd0);
     wire record_greater = record_data[15];
     wire [15:0] record_depth = {record_data[14:0], record_greater};
@@ -169,7 +171,7 @@ module hzc_tile_walker (
     wire [15:0] touched = {{4{inside_y[3]}} & inside_x, {4{inside_y[2]}} & inside_x,
                            {4{inside_y[1]}} & inside_x, {4{inside_y[0]}} & inside_x};
     wire [15:0] cover_tiles = {{4{cover_y[3]}} & cover_x, {4{cover_y[2]}} & cover_x,
-                         {4{cover_y[1]}} & cover_x, {4{cover_y[0]}} & cover_x};
+                               {4{cover_y[1]}} & cover_x, {4{cover_y[0]}} & cover_x};
     wire [15:0] covered = {16{cover_valid}} & touched & cover_tiles;
 
     // Draw numbering, the same as the scoreboard's
