@@ -255,14 +255,20 @@ LANES = 8
 With eight lanes each slice has two, which take tile columns 0 and 1 and
 then 2 and 3 of the same read, so a block takes two cycles and a test-only
 block issues in every other cycle. The single write bubble of the 16-lane
-schedule no longer fits: with blocks issued in cycles 0, 2, 4 and 6 the
-level-1 reads fall on even edges and the level-0 reads on odd ones, and an
-updating block's writes at edges 6 and 7 meet the reads of the block issued
-in cycle 6. So an updating block issued in cycle 0 reserves issue cycles 6
-and 7, and both levels are written at edge 7 (level 1 from the second
-half-block's reduction, which ends in cycle 6). Updates still run at half
-the test rate, and forwarding must cover the second half-block. This
-variant is not built.
+schedule no longer fits. With blocks issued in cycles 0, 2, 4 and 6 the
+level-1 reads fall on even edges and the level-0 reads on odd ones, so an
+updating block's writes at edges 6 and 7 would meet the reads of the block
+issued in cycle 6. The second half-block also merges in cycle 4, so its
+reduction ends in cycle 6 and misses edge 6.
+
+For eight lanes both levels are therefore read at edge 1, the coarse result
+only cancels the merge and the writes, and both levels are written at edge
+7, so each level still reads, merges and writes in 6 cycles. An updating
+block issued in cycle 0 reserves the issue cycle whose reads would fall on
+edge 7 (cycle 6). Updates still run at half the test rate, and forwarding
+must cover the second half-block. This variant is not built, and its test
+plan is the 16-lane one with the review case of eight-lane write-back
+(distance 6 and 7 accesses to an updating block) added.
 
 Floorplan
 ---------
