@@ -1,10 +1,10 @@
 // One level-0 bank's row of a block: read register, forwarding registers,
-// the 6:1 forwarding mux and four lanes with their own control registers. The read register takes the macro
-// data in cycle 2, or the clear depth for a block not yet written in the
-// bin. In cycle 3 each lane merges onto the youngest older update of the
-// same block, picked by a one-hot select registered in cycle 2, and the
-// merged row of an updating block then walks through stages 3 to 6 and the
-// write-hold register, which are the forwarding sources.
+// the 6:1 forwarding mux and four lanes with their own control registers.
+// The read register takes the macro data in cycle 2, or the clear depth for
+// a block not yet written in the bin. In cycle 3 each lane merges onto the
+// youngest older update of the same block, picked by a one-hot select
+// registered in cycle 2, and the merged row of an updating block then walks
+// through stages 3 to 6 and the write-hold register, the forwarding sources.
 module hzc_bank_slice (
     input  wire         clk,
     input  wire         reset,
@@ -101,11 +101,19 @@ module hzc_bank_slice (
     );
 
     reg [5:0]  select;
-    reg [2:0]  lane_func;
     reg [15:0] lane_zmin;
     reg [15:0] lane_zmax;
-    reg        lane_test;
-    reg        lane_update;
+    reg        flat_primitive;
+    reg        pass_all;
+    reg        rule_less;
+    reg        rule_lequal;
+    reg        rule_equal;
+    reg        rule_greater;
+    reg        rule_gequal;
+    reg        rule_notequal;
+    reg        merge_less;
+    reg        merge_greater;
+    reg        merge_replace;
     reg        lane_culled;
     reg [3:0]  lane_touched;
     reg [3:0]  lane_covered;
@@ -114,12 +122,21 @@ module hzc_bank_slice (
         select <= forward_match;
     end
 
+    // Function decoded to one-hot flags
     always @(posedge lane_clock) begin
-        lane_func <= func;
         lane_zmin <= zmin;
         lane_zmax <= zmax;
-        lane_test <= test;
-        lane_update <= update;
+        flat_primitive <= (zmin == zmax);
+        pass_all <= !test | (func == 3'd7);
+        rule_less <= test & (func == 3'd1);
+        rule_lequal <= test & (func == 3'd3);
+        rule_equal <= test & (func == 3'd2);
+        rule_greater <= test & (func == 3'd4);
+        rule_gequal <= test & (func == 3'd6);
+        rule_notequal <= test & (func == 3'd5);
+        merge_less <= update & ((func == 3'd1) | (func == 3'd3));
+        merge_greater <= update & ((func == 3'd4) | (func == 3'd6));
+        merge_replace <= update & ((func == 3'd5) | (func == 3'd7));
         lane_culled <= culled;
         lane_touched <= touched;
         lane_covered <= covered;
@@ -149,17 +166,25 @@ module hzc_bank_slice (
     generate
         for (column = 0; column < 4; column = column + 1) begin : g_lane
             hzc_lane u_lane (
-                .tile    (source_row[32*column+31:32*column]),
-                .func    (lane_func),
-                .zmin    (lane_zmin),
-                .zmax    (lane_zmax),
-                .test    (lane_test),
-                .update  (lane_update),
-                .culled  (lane_culled),
-                .touched (lane_touched[column]),
-                .covered (lane_covered[column]),
-                .pass    (lane_pass[column]),
-                .merged  (lane_row[32*column+31:32*column])
+                .tile           (source_row[32*column+31:32*column]),
+                .zmin           (lane_zmin),
+                .zmax           (lane_zmax),
+                .flat_primitive (flat_primitive),
+                .pass_all       (pass_all),
+                .rule_less      (rule_less),
+                .rule_lequal    (rule_lequal),
+                .rule_equal     (rule_equal),
+                .rule_greater   (rule_greater),
+                .rule_gequal    (rule_gequal),
+                .rule_notequal  (rule_notequal),
+                .merge_less     (merge_less),
+                .merge_greater  (merge_greater),
+                .merge_replace  (merge_replace),
+                .culled         (lane_culled),
+                .touched        (lane_touched[column]),
+                .covered        (lane_covered[column]),
+                .pass           (lane_pass[column]),
+                .merged         (lane_row[32*column+31:32*column])
             );
         end
     endgenerate

@@ -1,11 +1,20 @@
-// Depth test and merge of one tile
+// Depth test and merge of one tile, with the depth function decoded a cycle
+// earlier into one-hot rule and merge flags
 module hzc_lane (
     input  wire [31:0] tile,
-    input  wire [2:0]  func,
     input  wire [15:0] zmin,
     input  wire [15:0] zmax,
-    input  wire        test,
-    input  wire        update,
+    input  wire        flat_primitive,
+    input  wire        pass_all,
+    input  wire        rule_less,
+    input  wire        rule_lequal,
+    input  wire        rule_equal,
+    input  wire        rule_greater,
+    input  wire        rule_gequal,
+    input  wire        rule_notequal,
+    input  wire        merge_less,
+    input  wire        merge_greater,
+    input  wire        merge_replace,
     input  wire        culled,
     input  wire        touched,
     input  wire        covered,
@@ -23,25 +32,18 @@ module hzc_lane (
     wire zmax_at_min = zmax == tile_min;
     wire zmin_below_min = zmin < tile_min;
     wire zmax_above_max = zmax > tile_max;
-    wire flat = (zmin == zmax) & zmax_at_min & (tile_min == tile_max);
+    wire flat = flat_primitive & zmax_at_min & (tile_min == tile_max);
 
     // Test
-    reg can_pass;
+    wire can_pass = pass_all
+                  | (rule_less & zmin_below_max)
+                  | (rule_lequal & (zmin_below_max | zmin_at_max))
+                  | (rule_equal & (zmin_below_max | zmin_at_max) & (zmax_above_min | zmax_at_min))
+                  | (rule_greater & zmax_above_min)
+                  | (rule_gequal & (zmax_above_min | zmax_at_min))
+                  | (rule_notequal & !flat);
 
-    always @(*) begin
-        case (func)
-            3'd0:    can_pass = 1'b0;
-            3'd1:    can_pass = zmin_below_max;
-            3'd2:    can_pass = (zmin_below_max | zmin_at_max) & (zmax_above_min | zmax_at_min);
-            3'd3:    can_pass = zmin_below_max | zmin_at_max;
-            3'd4:    can_pass = zmax_above_min;
-            3'd5:    can_pass = !flat;
-            3'd6:    can_pass = zmax_above_min | zmax_at_min;
-            default: can_pass = 1'b1;
-        endcase
-    end
-
-    assign pass = touched & !culled & (!test | can_pass);
+    assign pass = touched & !culled & can_pass;
 
     // Update
     wire [15:0] lower_min = zmin_below_min ? zmin : tile_min;
@@ -49,30 +51,22 @@ module hzc_lane (
     wire [15:0] lower_max = zmax_above_max ? tile_max : zmax;
     wire [15:0] raised_max = zmax_above_max ? zmax : tile_max;
 
-    reg [15:0] new_min;
-    reg [15:0] new_max;
+    wire take_lower_min = merge_less | (merge_replace & !covered);
+    wire take_raised_min = merge_greater & covered;
+    wire take_zmin = merge_replace & covered;
+    wire take_lower_max = merge_less & covered;
+    wire take_raised_max = merge_greater | (merge_replace & !covered);
+    wire take_zmax = merge_replace & covered;
 
-    always @(*) begin
-        case (func)
-            3'd1, 3'd3: begin
-                new_min = lower_min;
-                new_max = covered ? lower_max : tile_max;
-            end
-            3'd4, 3'd6: begin
-                new_min = covered ? raised_min : tile_min;
-                new_max = raised_max;
-            end
-            3'd5, 3'd7: begin
-                new_min = covered ? zmin : lower_min;
-                new_max = covered ? zmax : raised_max;
-            end
-            default: begin
-                new_min = tile_min;
-                new_max = tile_max;
-            end
-        endcase
-    end
+    wire [15:0] new_min = take_lower_min ? lower_min
+                        : take_raised_min ? raised_min
+                        : take_zmin ? zmin
+                        : tile_min;
+    wire [15:0] new_max = take_lower_max ? lower_max
+                        : take_raised_max ? raised_max
+                        : take_zmax ? zmax
+                        : tile_max;
 
-    assign merged = (update & pass) ? {new_max, new_min} : tile;
+    assign merged = pass ? {new_max, new_min} : tile;
 
 endmodule
