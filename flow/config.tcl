@@ -1,0 +1,102 @@
+# hzc flow settings by stage
+
+# design and kit
+set design hzc
+set build_dir build/hzc
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set threads 6
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram_256x64}
+
+# cell flavors, base first
+set flavors {L SL}
+set cell_lefs {}
+foreach flavor $flavors {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+}
+
+# Liberty by corner
+# The fakeram views are typical only, so the same file serves both corners.
+foreach {corner tag} {slow SS fast FF} {
+  set libs($corner) {}
+  foreach vt {LVT SLVT} {
+    lappend libs($corner) \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    lappend libs($corner) $lib_dir/$master.lib
+  }
+}
+
+# synthesis
+# ABC maps to LVT only. SLVT comes in later through timing repair, which
+# the floorplan check holds to 25% of the cells.
+set synth_libs [lsearch -all -inline $libs(slow) *_LVT_*]
+set synth_seq_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set synth_period_ps 909
+# Flops without a scan twin stay out, so every flop maps to DFFHQN.
+set synth_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+}
+set synth_keep_modules {hzc_sync hzc_reset_sync}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set synth_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# floorplan
+# The L is a W x 0.75W box less a northeast notch of 0.4W by 0.375W.
+set die_width 222.0
+set die_height [expr {0.75 * $die_width}]
+set notch_width [expr {0.4 * $die_width}]
+set notch_height [expr {0.375 * $die_width}]
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+set channel_width 20.0
+set macro_halo 1.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set utilization_target 52.0
+set utilization_tolerance 3.0
+set utilization_ceiling 70.0
+
+# pins
+set pin_layer_vertical_edge M4
+set pin_layer_horizontal_edge M5
+set pin_depth 0.5
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m8_width 1.6
+set m9_width 1.6
+set top_pitch 21.6
+
+# scan
+set scan_chains_core 7
+set sync_first_stage {*.stage1*}
+
+# placement
+set place_density 0.62
+set signal_layers {M2 M7}
+# SLVT stays out until timing repair after the clock tree.
+set place_dont_use [concat $synth_dont_use *_SL]

@@ -1,0 +1,118 @@
+# Scan chains, electrical repair and placed timing
+
+source flow/setup.tcl
+load_stage 3_1_global
+set_routing_layers -signal [join $signal_layers -]
+load_constraints
+set_dont_use [get_lib_cells $place_dont_use]
+source flow/stitch.tcl
+
+# The functional SDC holds scan_en at 0, and the resizer leaves a constant
+# net alone. We free it for the repair, so that the enable tree to every
+# flop is buffered for shift mode as well.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+detailed_placement
+check_placement -verbose
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def
+
+# placed timing at SS and FF
+estimate_parasitics -placement
+set reports $build_dir/reports
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 1 > $reports/3_place_setup.txt
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+  -format end -digits 1 > $reports/3_place_setup_ends.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/3_place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+  > $reports/3_place_electrical.txt
+
+# worst paths, one line each: slack, start, end, cells
+set file [open $reports/3_place_worst_paths.txt w]
+puts $file "slack_ps start end cells"
+foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+  set pins [lreverse [[$end path] pins]]
+  set first 0
+  for {set i 0} {$i < [llength $pins]} {incr i} {
+    set cell [get_cells -quiet -of_objects [lindex $pins $i]]
+    if {[string match */CLK [get_full_name [lindex $pins $i]]]
+        && ![string match ICG* [get_property $cell ref_name]]} {
+      set first $i
+      break
+    }
+  }
+  set start [lindex $pins $first]
+  set cells {}
+  set buffers 0
+  foreach pin [lrange $pins $first end] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[get_property $pin direction] ne "output" || [llength $cell] == 0} {
+      continue
+    }
+    regsub {_ASAP7_75t_[A-Z]+$} [get_property $cell ref_name] {} master
+    if {[string match BUF* $master]} {
+      incr buffers
+    } else {
+      lappend cells $master
+    }
+  }
+  puts $file [format "%.1f %s %s %s +%d buffers" [expr {[$end slack] * 1e12}] \
+    [get_full_name $start] [get_full_name [$end pin]] [join $cells ,] $buffers]
+}
+close $file
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+# supplies
+# Every cell and macro supply pin must sit on VDD or VSS.
+set block [ord::get_db_block]
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      puts "unconnected supply [$inst getName]/[[$iterm getMTerm] getName]"
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  error "$floating supply pins unconnected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# macros
+# Each macro must be fixed, inside the core and clear of every other macro.
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED}} {
+    error "macro [$macro getName] is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$macro getName] lies outside the core"
+  }
+  foreach other $macros {
+    set obox [$other getBBox]
+    if {$other ne $macro && [$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax]
+        && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      error "macros [$macro getName] and [$other getName] overlap"
+    }
+  }
+}
+
+check_setup -verbose -unconstrained_endpoints
