@@ -49,7 +49,8 @@
       "+test=backpressure +seed=6",
       "+test=registers +seed=7",
       "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=review"
+      "+test=review",
+      "+test=lanes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -101,7 +101,7 @@ class hzc_stimulus;
                                          x0, y0, x1, y1, $urandom_range(1), cx0, cy0, cx1, cy1);
   endfunction
 
-  static function bit [127:0] block(bit [23:0] tag, bit [2:0] func, bit write,
+  static function bit [127:0] block_primitive(bit [23:0] tag, bit [2:0] func, bit write,
                                     bit [15:0] zmin, bit [15:0] zmax, int block_x, int block_y);
     bit [5:0] x0 = 6'(4 * block_x);
     bit [5:0] y0 = 6'(4 * block_y);
@@ -111,6 +111,91 @@ class hzc_stimulus;
 
   static function bit [127:0] reserved();
     return {2'b11, 126'({$urandom, $urandom, $urandom, $urandom})};
+  endfunction
+
+  // Lane cases at the edges of the depth range, where one wrong bit in a
+  // comparison changes the outcome. Each tile of a block has its own lane,
+  // and the mask only shows regions, so every tile is tested alone too.
+  static bit [127:0] lane_words [$];
+
+  static function void tile_tests(int block, bit [2:0] func, bit [15:0] zmin, bit [15:0] zmax);
+    bit [5:0] x0 = 6'(4 * (block % 16));
+    bit [5:0] y0 = 6'(4 * (block / 16 % 16));
+    for (int t = 0; t < 16; t++)
+      lane_words.push_back(hzc_model_pkg::primitive_word($urandom, func, 0, zmin, zmax,
+                                                         x0 + 6'(t % 4), y0 + 6'(t / 4),
+                                                         x0 + 6'(t % 4), y0 + 6'(t / 4)));
+    lane_words.push_back(block_primitive($urandom, func, 0, zmin, zmax, block % 16, block / 16 % 16));
+  endfunction
+
+  static function void set_block(int block, bit [15:0] tile_min, bit [15:0] tile_max);
+    lane_words.push_back(block_primitive($urandom, hzc_model_pkg::FUNC_ALWAYS, 1, tile_min, tile_max,
+                                         block % 16, block / 16 % 16));
+  endfunction
+
+  // Every test function against bounds and depths at the edges
+  static function void lane_tests();
+    bit [15:0] edges [4] = '{16'h0000, 16'h0001, 16'hFFFE, 16'hFFFF};
+    bit [2:0] funcs [6] = '{hzc_model_pkg::FUNC_LESS, hzc_model_pkg::FUNC_LEQUAL, hzc_model_pkg::FUNC_GREATER,
+                            hzc_model_pkg::FUNC_GEQUAL, hzc_model_pkg::FUNC_EQUAL, hzc_model_pkg::FUNC_NOTEQUAL};
+    int block = 0;
+    for (int low = 0; low < 4; low++)
+      for (int high = low; high < 4; high++)
+        for (int depth = 0; depth < 4; depth++)
+          for (int f = 0; f < 6; f++) begin
+            set_block(block, edges[low], edges[high]);
+            tile_tests(block, funcs[f], edges[depth], edges[depth]);
+            block++;
+          end
+  endfunction
+
+  // Updates of one bound by a depth one step either side of it, or equal
+  static function void lane_updates();
+    bit [15:0] fresh [6] = '{16'h0000, 16'hFFFE, 16'h0001, 16'hFFFF, 16'h0000, 16'hFFFF};
+    bit [15:0] stored [6] = '{16'h0001, 16'hFFFF, 16'h0000, 16'hFFFE, 16'h0000, 16'hFFFF};
+    bit [2:0] funcs [3] = '{hzc_model_pkg::FUNC_LEQUAL, hzc_model_pkg::FUNC_GEQUAL, hzc_model_pkg::FUNC_NOTEQUAL};
+    bit [5:0] x0, y0;
+    int block = 0;
+    for (int f = 0; f < 3; f++)
+      for (int covered = 0; covered < 2; covered++)
+        for (int pair = 0; pair < 6; pair++)
+          for (int max_side = 0; max_side < 2; max_side++) begin
+            x0 = 6'(4 * (block % 16));
+            y0 = 6'(4 * (block / 16));
+            if (max_side) begin
+              set_block(block, 16'h0000, stored[pair]);
+              lane_words.push_back(hzc_model_pkg::primitive_word($urandom, funcs[f], 1, 16'h0000, fresh[pair],
+                                                                 x0, y0, x0 + 3, y0 + 3, covered, x0, y0, x0 + 3, y0 + 3));
+              tile_tests(block, hzc_model_pkg::FUNC_LEQUAL, 16'h0001, 16'h0001);
+              tile_tests(block, hzc_model_pkg::FUNC_LEQUAL, 16'hFFFE, 16'hFFFE);
+              tile_tests(block, hzc_model_pkg::FUNC_LEQUAL, 16'hFFFF, 16'hFFFF);
+            end else begin
+              set_block(block, stored[pair], 16'hFFFF);
+              lane_words.push_back(hzc_model_pkg::primitive_word($urandom, funcs[f], 1, fresh[pair], 16'hFFFF,
+                                                                 x0, y0, x0 + 3, y0 + 3, covered, x0, y0, x0 + 3, y0 + 3));
+              tile_tests(block, hzc_model_pkg::FUNC_GEQUAL, 16'h0000, 16'h0000);
+              tile_tests(block, hzc_model_pkg::FUNC_GEQUAL, 16'h0001, 16'h0001);
+              tile_tests(block, hzc_model_pkg::FUNC_GEQUAL, 16'hFFFE, 16'hFFFE);
+            end
+            block++;
+          end
+  endfunction
+
+  // Survivors whose retest depth lies within two steps of the final bound
+  static function void lane_retests(bit greater);
+    bit [15:0] bounds [6] = '{16'h0000, 16'h0001, 16'h0002, 16'hFFFD, 16'hFFFE, 16'hFFFF};
+    bit [16:0] depth;
+    lane_words.push_back(hzc_model_pkg::bin_begin_word(greater ? 16'h0000 : 16'hFFFF));
+    for (int block = 0; block < 6; block++)
+      for (int step = -2; step <= 2; step++) begin
+        depth = 17'(bounds[block]) + 17'(step);
+        if (!depth[16])
+          tile_tests(block, greater ? hzc_model_pkg::FUNC_GEQUAL : hzc_model_pkg::FUNC_LEQUAL,
+                     depth[15:0], depth[15:0]);
+      end
+    for (int block = 0; block < 6; block++)
+      set_block(block, greater ? bounds[block] : 16'h0000, greater ? 16'hFFFF : bounds[block]);
+    lane_words.push_back(hzc_model_pkg::bin_end_word());
   endfunction
 endclass
 
@@ -523,7 +608,7 @@ module hzc_tb;
     test_first = words_pushed;
     repeat (2400) begin
       bit [15:0] zmin = 16'($urandom_range(16'h6000, 16'h9FFF));
-      push(hzc_stimulus::block($urandom, FUNC_LESS, 0, zmin, zmin + 16'h0100,
+      push(hzc_stimulus::block_primitive($urandom, FUNC_LESS, 0, zmin, zmin + 16'h0100,
                                $urandom_range(15), $urandom_range(15)));
     end
     push(bin_end_word());
@@ -532,7 +617,7 @@ module hzc_tb;
     push(bin_begin_word(16'hFFFF));
     update_first = words_pushed;
     for (int i = 0; i < 1500; i++)
-      push(hzc_stimulus::block($urandom, FUNC_LESS, 1, 16'hF000 - 16'(8 * i), 16'hF000 - 16'(8 * i), 5, 9));
+      push(hzc_stimulus::block_primitive($urandom, FUNC_LESS, 1, 16'hF000 - 16'(8 * i), 16'hF000 - 16'(8 * i), 5, 9));
     push(bin_end_word());
     wait_quiet();
 
@@ -609,9 +694,9 @@ module hzc_tb;
     // Case A of the second review: NOTEQUAL writes back to back on one block
     first = words.size();
     words.push_back(bin_begin_word(16'hFFFF));
-    words.push_back(hzc_stimulus::block(21, FUNC_NOTEQUAL, 1, 16'h4000, 16'h4000, 3, 12));
-    words.push_back(hzc_stimulus::block(22, FUNC_NOTEQUAL, 1, 16'hFFFF, 16'hFFFF, 3, 12));
-    words.push_back(hzc_stimulus::block(23, FUNC_LESS, 0, 16'h8000, 16'h8000, 3, 12));
+    words.push_back(hzc_stimulus::block_primitive(21, FUNC_NOTEQUAL, 1, 16'h4000, 16'h4000, 3, 12));
+    words.push_back(hzc_stimulus::block_primitive(22, FUNC_NOTEQUAL, 1, 16'hFFFF, 16'hFFFF, 3, 12));
+    words.push_back(hzc_stimulus::block_primitive(23, FUNC_LESS, 0, 16'h8000, 16'h8000, 3, 12));
     words.push_back(bin_end_word());
     for (int i = first; i < words.size(); i++)
       reference.take(words[i]);
@@ -865,6 +950,7 @@ module hzc_tb;
 
   task automatic test_resets();
     int length;
+    bit [31:0] count;
 
     // Resets in mid-traffic, each alone and both together
     for (int round = 0; round < 12; round++) begin
@@ -903,6 +989,23 @@ module hzc_tb;
     end
     wait_quiet();
 
+    // A read while the core is held in reset is answered before the reset ends
+    push(bin_begin_word(16'hFFFF));
+    push(hzc_stimulus::random_primitive(FUNC_EQUAL, 0, hzc_stimulus::BOX_SMALL));
+    wait_idle();
+    count = model.prim_count;
+    fork
+      pulse_core_reset(600);
+      begin
+        wait_core(40);
+        register_access(0, ADDR_PRIM_COUNT);
+        wait_registers();
+        if (!register_acked || rst_core_n || (register_data != 0 && register_data != count))
+          fail($sformatf("read in a long core reset: acknowledged %0b, reset pin %0b, data %08h, before %08h",
+                         register_acked, rst_core_n, register_data, count));
+      end
+    join
+
     // Register reset with a request held across it, and one raised as it ends
     for (int round = 0; round < 3; round++) begin
       set_control(2'b00);
@@ -932,6 +1035,26 @@ module hzc_tb;
     check_counts();
   endtask
 
+  task automatic push_lane_words();
+    foreach (hzc_stimulus::lane_words[i])
+      push(hzc_stimulus::lane_words[i]);
+    hzc_stimulus::lane_words.delete();
+  endtask
+
+  // Every lane at the edges of the depth range
+  task automatic test_lanes();
+    set_control(2'b01);
+    push(bin_begin_word(16'h8000));
+    hzc_stimulus::lane_tests();
+    hzc_stimulus::lane_updates();
+    push_lane_words();
+    push(bin_end_word());
+    set_control(2'b11);
+    hzc_stimulus::lane_retests(0);
+    hzc_stimulus::lane_retests(1);
+    push_lane_words();
+  endtask
+
   // Review cases
   task automatic test_review();
     int pair_first;
@@ -942,12 +1065,12 @@ module hzc_tb;
       push(bin_begin_word(16'hFFFF));
       push(primitive_word($urandom, FUNC_ALWAYS, 1, 16'h1000, 16'h1000, 0, 0, 63, 7, 1, 0, 0, 63, 7));
       push(bin_begin_word(16'hFFFF));
-      push(hzc_stimulus::block($urandom, FUNC_LESS, 1, 16'h8000, 16'h8000, 2, 0));
+      push(hzc_stimulus::block_primitive($urandom, FUNC_LESS, 1, 16'h8000, 16'h8000, 2, 0));
       for (int i = 0; i < spacing; i++)
-        push(hzc_stimulus::block($urandom, FUNC_LESS, spacing % 2, 16'h9000, 16'h9000, 4 + i, i % 2));
-      push(hzc_stimulus::block($urandom, FUNC_LESS, 1, 16'h5000, 16'h5000, 2, 0));
-      push(hzc_stimulus::block($urandom, FUNC_LESS, 0, 16'h4000, 16'h4000, 2, 0));
-      push(hzc_stimulus::block($urandom, FUNC_LEQUAL, 0, 16'h5000, 16'h5000, 2, 1));
+        push(hzc_stimulus::block_primitive($urandom, FUNC_LESS, spacing % 2, 16'h9000, 16'h9000, 4 + i, i % 2));
+      push(hzc_stimulus::block_primitive($urandom, FUNC_LESS, 1, 16'h5000, 16'h5000, 2, 0));
+      push(hzc_stimulus::block_primitive($urandom, FUNC_LESS, 0, 16'h4000, 16'h4000, 2, 0));
+      push(hzc_stimulus::block_primitive($urandom, FUNC_LEQUAL, 0, 16'h5000, 16'h5000, 2, 1));
       push(bin_end_word());
     end
 
@@ -955,16 +1078,16 @@ module hzc_tb;
     for (int distance = 1; distance <= 8; distance++) begin
       bit greater = distance % 2;
       push(bin_begin_word(greater ? 16'h0000 : 16'hFFFF));
-      push(hzc_stimulus::block($urandom, greater ? FUNC_GREATER : FUNC_LESS, 1,
+      push(hzc_stimulus::block_primitive($urandom, greater ? FUNC_GREATER : FUNC_LESS, 1,
                                greater ? 16'hC000 : 16'h3000, greater ? 16'hC000 : 16'h3000, 7, 7));
       for (int i = 1; i < distance; i++)
-        push(hzc_stimulus::block($urandom, FUNC_LESS, 0, 16'h8000, 16'h8000, i, 3));
+        push(hzc_stimulus::block_primitive($urandom, FUNC_LESS, 0, 16'h8000, 16'h8000, i, 3));
       if (greater)
         push(primitive_word($urandom, FUNC_GREATER, 1, 16'hD000, 16'hE000, 28, 28, 31, 31));
       else
         push(primitive_word($urandom, FUNC_LESS, 1, 16'h2000, 16'h2800, 28, 28, 31, 31));
-      push(hzc_stimulus::block($urandom, FUNC_LESS, 0, 16'h8000, 16'h8000, 1, 3));
-      push(hzc_stimulus::block($urandom, FUNC_EQUAL, 0, greater ? 16'h1000 : 16'h8000,
+      push(hzc_stimulus::block_primitive($urandom, FUNC_LESS, 0, 16'h8000, 16'h8000, 1, 3));
+      push(hzc_stimulus::block_primitive($urandom, FUNC_EQUAL, 0, greater ? 16'h1000 : 16'h8000,
                                greater ? 16'h1000 : 16'h8000, 7, 7));
       push(bin_end_word());
     end
@@ -978,15 +1101,25 @@ module hzc_tb;
     end
     for (int i = 0; i < 40; i++) begin
       bit [15:0] depth = 16'h9000 + 16'(16'h0100 * i);
-      push(hzc_stimulus::block($urandom, i % 2 ? FUNC_GEQUAL : FUNC_ALWAYS, i % 2 == 0, depth, depth, 9, 9));
+      push(hzc_stimulus::block_primitive($urandom, i % 2 ? FUNC_GEQUAL : FUNC_ALWAYS, i % 2 == 0, depth, depth, 9, 9));
     end
     push(bin_end_word());
 
+    // R6 after writing draws of 1 to 17 primitives, twice over
+    for (int length = 1; length <= 34; length++) begin
+      push(bin_begin_word(16'h8000));
+      for (int i = 1; i < (length - 1) % 17 + 1; i++)
+        push(hzc_stimulus::block_primitive($urandom, FUNC_ALWAYS, 1, 16'hC000, 16'hC000, i % 16, 14));
+      push(hzc_stimulus::block_primitive($urandom, FUNC_ALWAYS, 1, 16'hC000, 16'hC000, 6, 6));
+      push(hzc_stimulus::block_primitive($urandom, FUNC_LESS, 0, 16'hA000, 16'hA000, 6, 6));
+      push(bin_end_word());
+    end
+
     // Case A of the second review
     push(bin_begin_word(16'hFFFF));
-    push(hzc_stimulus::block($urandom, FUNC_NOTEQUAL, 1, 16'h4000, 16'h4000, 3, 12));
-    push(hzc_stimulus::block($urandom, FUNC_NOTEQUAL, 1, 16'hFFFF, 16'hFFFF, 3, 12));
-    push(hzc_stimulus::block($urandom, FUNC_LESS, 0, 16'h8000, 16'h8000, 3, 12));
+    push(hzc_stimulus::block_primitive($urandom, FUNC_NOTEQUAL, 1, 16'h4000, 16'h4000, 3, 12));
+    push(hzc_stimulus::block_primitive($urandom, FUNC_NOTEQUAL, 1, 16'hFFFF, 16'hFFFF, 3, 12));
+    push(hzc_stimulus::block_primitive($urandom, FUNC_LESS, 0, 16'h8000, 16'h8000, 3, 12));
     push(bin_end_word());
     wait_quiet();
 
@@ -995,8 +1128,8 @@ module hzc_tb;
     pair_first = words_pushed;
     for (int i = 0; i < 400; i++) begin
       bit [15:0] depth = 16'hF000 - 16'(16 * i);
-      push(hzc_stimulus::block($urandom, FUNC_LESS, 1, depth, depth, 10, 4));
-      push(hzc_stimulus::block($urandom, FUNC_LESS, 0, depth - 16'h0008, depth - 16'h0008, 10, 4));
+      push(hzc_stimulus::block_primitive($urandom, FUNC_LESS, 1, depth, depth, 10, 4));
+      push(hzc_stimulus::block_primitive($urandom, FUNC_LESS, 0, depth - 16'h0008, depth - 16'h0008, 10, 4));
     end
     push(bin_end_word());
     wait_quiet();
@@ -1026,6 +1159,7 @@ module hzc_tb;
       "registers": test_registers();
       "resets": test_resets();
       "review": test_review();
+      "lanes": test_lanes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
