@@ -90,11 +90,14 @@ module hzc_bank_slice (
     end
 
     // Forwarding select and lane controls, a copy in each slice
+    // A row that is neither touched nor updated ignores both, so each copy
+    // loads only for its own row. The copies then differ, and synthesis
+    // keeps them apart instead of merging them into one wide fanout.
     wire lane_clock;
 
     hzc_clock_gate u_lane_gate (
         .clk         (clk),
-        .enable      (lane_load),
+        .enable      (lane_load & ((touched != 4'd0) | update)),
         .reset       (reset),
         .test_enable (test_enable),
         .gclk        (lane_clock)
@@ -118,8 +121,12 @@ module hzc_bank_slice (
     reg [3:0]  lane_touched;
     reg [3:0]  lane_covered;
 
-    always @(posedge clk) begin
+    always @(posedge read_clock) begin
         select <= forward_match;
+    end
+
+    always @(posedge clk) begin
+        lane_touched <= touched;
     end
 
     // Function decoded to one-hot flags
@@ -138,7 +145,6 @@ module hzc_bank_slice (
         merge_greater <= update & ((func == 3'd4) | (func == 3'd6));
         merge_replace <= update & ((func == 3'd5) | (func == 3'd7));
         lane_culled <= culled;
-        lane_touched <= touched;
         lane_covered <= covered;
     end
 
