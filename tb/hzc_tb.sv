@@ -720,6 +720,13 @@ module hzc_tb;
         if ($urandom_range(29) == 0)
           push(hzc_stimulus::reserved());
       end
+
+      // A bin keeps the settings it began with
+      if ($urandom_range(3) == 0) begin
+        set_control(2'($urandom_range(3)));
+        repeat ($urandom_range(1, 10))
+          push_draw(partial_only);
+      end
       if ($urandom_range(4) != 0)
         push(bin_end_word());
       if ($urandom_range(3) == 0)
@@ -1102,6 +1109,18 @@ module hzc_tb;
     for (int i = 0; i < 40; i++) begin
       bit [15:0] depth = 16'h9000 + 16'(16'h0100 * i);
       push(hzc_stimulus::block_primitive($urandom, i % 2 ? FUNC_GEQUAL : FUNC_ALWAYS, i % 2 == 0, depth, depth, 9, 9));
+    end
+    push(bin_end_word());
+
+    // Many draws in flight: a long writing primitive holds the walker while
+    // the queue fills with one-block draws, which then issue back to back
+    push(bin_begin_word(16'h8000));
+    for (int round = 0; round < 12; round++) begin
+      push(primitive_word($urandom, FUNC_ALWAYS, 1, 16'hA000 + 16'(round), 16'hA000 + 16'(round),
+                          0, 40, 63, 43, 1, 0, 40, 63, 43));
+      for (int i = 0; i < 24; i++)
+        push(hzc_stimulus::block_primitive($urandom, i % 2 ? FUNC_GEQUAL : FUNC_LESS, round % 2 && i % 3 == 0,
+                                           16'h9FF0 + 16'(i), 16'hA008 + 16'(round), i % 16, 10));
     end
     push(bin_end_word());
 
