@@ -107,7 +107,7 @@ package hzc_model_pkg;
     bit cull_enable;
     bit retest_enable;
 
-    // CONTROL as the core sees it; the bench sets it once a write has settled
+    // CONTROL as the core sees it, set by the bench once a write has settled
     bit [1:0] control;
 
     bit [63:0] survivors [$];
@@ -156,26 +156,25 @@ package hzc_model_pkg;
       endcase
     endfunction
 
-    function void update_tile(int x, int y, bit [2:0] func, bit covered,
-                              bit [15:0] zmin, bit [15:0] zmax);
+    function void update_tile(int index, bit [2:0] func, bit covered, bit [15:0] zmin, bit [15:0] zmax);
       if (is_less_type(func)) begin
-        if (zmin < tile_min[64 * y + x])
-          tile_min[64 * y + x] = zmin;
-        if (covered && zmax < tile_max[64 * y + x])
-          tile_max[64 * y + x] = zmax;
+        if (zmin < tile_min[index])
+          tile_min[index] = zmin;
+        if (covered && zmax < tile_max[index])
+          tile_max[index] = zmax;
       end else if (is_greater_type(func)) begin
-        if (zmax > tile_max[64 * y + x])
-          tile_max[64 * y + x] = zmax;
-        if (covered && zmin > tile_min[64 * y + x])
-          tile_min[64 * y + x] = zmin;
+        if (zmax > tile_max[index])
+          tile_max[index] = zmax;
+        if (covered && zmin > tile_min[index])
+          tile_min[index] = zmin;
       end else if (covered) begin
-        tile_min[64 * y + x] = zmin;
-        tile_max[64 * y + x] = zmax;
+        tile_min[index] = zmin;
+        tile_max[index] = zmax;
       end else begin
-        if (zmin < tile_min[64 * y + x])
-          tile_min[64 * y + x] = zmin;
-        if (zmax > tile_max[64 * y + x])
-          tile_max[64 * y + x] = zmax;
+        if (zmin < tile_min[index])
+          tile_min[index] = zmin;
+        if (zmax > tile_max[index])
+          tile_max[index] = zmax;
       end
     endfunction
 
@@ -204,7 +203,7 @@ package hzc_model_pkg;
             covered = word.cvalid &&
                       x >= word.cx0 && x <= word.cx1 && y >= word.cy0 && y <= word.cy1;
             if (writes)
-              update_tile(x, y, word.func, covered, word.zmin, word.zmax);
+              update_tile(64 * y + x, word.func, covered, word.zmin, word.zmax);
           end
         end
       end

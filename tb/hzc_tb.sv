@@ -691,7 +691,7 @@ module hzc_tb;
     if (reference.prim_count != 4 || reference.culled_count != 2)
       fail($sformatf("self-check: counts %0d %0d, by hand 4 2", reference.prim_count, reference.culled_count));
 
-    // Case A of the second review: NOTEQUAL writes back to back on one block
+    // S1 by hand: NOTEQUAL writes back to back on one block
     first = words.size();
     words.push_back(bin_begin_word(16'hFFFF));
     words.push_back(hzc_stimulus::block_primitive(21, FUNC_NOTEQUAL, 1, 16'h4000, 16'h4000, 3, 12));
@@ -1134,7 +1134,7 @@ module hzc_tb;
       push(bin_end_word());
     end
 
-    // Case A of the second review
+    // S1: NOTEQUAL writes back to back on one block
     push(bin_begin_word(16'hFFFF));
     push(hzc_stimulus::block_primitive($urandom, FUNC_NOTEQUAL, 1, 16'h4000, 16'h4000, 3, 12));
     push(hzc_stimulus::block_primitive($urandom, FUNC_NOTEQUAL, 1, 16'hFFFF, 16'hFFFF, 3, 12));
@@ -1142,7 +1142,7 @@ module hzc_tb;
     push(bin_end_word());
     wait_quiet();
 
-    // Case B: one block with the write bit alternating
+    // S2: one block with the write bit alternating
     push(bin_begin_word(16'hFFFF));
     pair_first = words_pushed;
     for (int i = 0; i < 400; i++) begin
@@ -1155,9 +1155,9 @@ module hzc_tb;
 
     // One reservation of jitter is allowed at the ends of the window
     cycles = taken_cycle[pair_first + 2 * 350] - taken_cycle[pair_first + 2 * 50];
-    $display("FIGURE case_b_pair_cycles %.3f", real'(cycles) / 300.0);
+    $display("FIGURE s2_pair_cycles %.3f", real'(cycles) / 300.0);
     if (cycles > 3 * 300 + 6)
-      fail($sformatf("case B: 300 pairs took %0d cycles, more than 3 each", cycles));
+      fail($sformatf("S2: 300 pairs took %0d cycles, more than 3 each", cycles));
   endtask
 
   // Run
