@@ -9,8 +9,10 @@ tables below keep the result. Every fix is in the plan or the interface
 document, and each row names the testbench run, model or flow run that covers
 it.
 
-Bench runs are ``+test=NAME`` runs of the top-level testbench. The pipeline
-and scoreboard models run with ``make model``.
+Bench runs are ``+test=NAME`` runs of the top-level testbench. The review
+cases R1, R2, R6, S1 and S2 share one run, ``+test=review``, because the bench
+is limited to twelve runs. The pipeline and scoreboard models run with
+``make model``.
 
 Architecture review
 -------------------
@@ -32,7 +34,7 @@ Architecture review
      - high
      - Each level has its own 256 valid bits, set by its own write and
        cleared at bin begin. The writes land at fixed edges 6 and 7.
-     - bench ``review_r1``
+     - bench ``review``
    * - R2
      - Forwarding stopped at the write. A reader of the same block whose
        level-0 read fell one cycle before an older update's write (distance
@@ -43,7 +45,7 @@ Architecture review
      - A write-hold register keeps each written word and its block index for
        one cycle after the write. The forwarding mux becomes 6:1.
      - pipeline model, with a reader at every distance 1 to D, and bench
-       ``review_r2`` at distance D - 1
+       ``review`` at every distance from 1 to 8
    * - R3
      - The floorplan did not fit. At W = 222 um the long arm (133 um) could
        not hold the bank row, two lane channels, a register block on the
@@ -82,9 +84,12 @@ Architecture review
      - The draw field is dropped. The scoreboard opens an entry on every
        change of depth function or write enable, in allocation order, and
        holds at most 16.
-     - scoreboard model, and bench ``review_r6`` (a writing draw followed by a
-       test-only draw of another function on the same blocks, and 17
-       alternating draws in flight)
+     - scoreboard model, and bench ``review`` (a writing draw followed by a
+       test-only draw of another function on the same blocks, and long runs
+       of alternating one-primitive draws). The block itself never holds
+       more than about 14 draws, because the input queue fills first, so
+       the bench does not reach the 16-entry limit. Only the scoreboard
+       model reaches it.
    * - R7
      - ``prim_ready`` was still high in the first cycle of a core reset,
        because its pin register has a synchronous reset. A word was taken
@@ -102,8 +107,11 @@ Architecture review
      - medium
      - The clock-gate wrapper forces its enable while its domain is in
        reset, and the reset minimum lengths count the gate's latch.
-     - four-state Icarus run from all-X with every gate enable low. This
-       run is not built yet, so the case is open.
+     - four-state Icarus run from all-X with every clock-gate latch closed
+       (``make xcheck``). No flop behind a gate has a reset in this RTL, so
+       the run shows the control outputs known after the minimum resets
+       rather than a gated reset itself. Gate-level simulation from random
+       starts (sign-off's gatesim) has not run yet.
 
 Review of the plan
 ------------------
@@ -128,7 +136,7 @@ Review of the plan
        also keeps a wrong max, and a later LESS at 0x8000 is lost.
      - high
      - NOTEQUAL is never coarse-culled (plan, Coarse test).
-     - bench ``review_s1``
+     - bench ``review`` (case A)
    * - S2
      - Waiting for write-back on every change of depth state broke the
        rate. One-block LESS primitives on one block with write enable 1, 0,
@@ -139,7 +147,8 @@ Review of the plan
        scoreboard, a block ignores its coarse result and always reads
        level 0, where forwarding keeps draw order exact (plan, Coarse test
        and Ordering).
-     - bench ``review_s2``
+     - bench ``review`` (case B, with the figure ``s2_pair_cycles``
+       held to 3 cycles or fewer a pair)
    * - S3
      - With ``LANES = 8`` the write-backs fell on read cycles. Blocks issue
        in cycles 0, 2, 4 and 6, so level-1 reads fall on even edges and
@@ -147,7 +156,8 @@ Review of the plan
        7 then meet the reads of the block issued in cycle 6, and the second
        half-block's reduction is not ready by edge 6.
      - high for ``LANES = 8``
-     - An updating block reserves issue cycles 6 and 7, and both levels
-       are written at edge 7 (plan, LANES = 8).
+     - Both levels are read at edge 1 and written at edge 7, and an
+       updating block reserves the issue cycle whose reads would meet the
+       writes (plan, LANES = 8).
      - none. The built design uses ``LANES = 16``, so the fix is written
        into the specification and is neither built nor tested.
