@@ -13,26 +13,30 @@ export THREADS
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES := $(RTL)
-COMMON := flow/config.tcl flow/setup.tcl
+COMMON := flow/setup.tcl
 CONSTRAINTS := scripts/tech_setup.tcl constraints/func.sdc
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF := signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan place early check-floorplan test-check image model ci clean FORCE
+.PHONY: all synth floorplan place early check-floorplan test-check image model xcheck check-derates ci clean FORCE
 all: place
 
 # content stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on new content and never on a new date.
+# Of flow/config.tcl a stage reads the kit settings and its own sections.
+SECTIONS := design and kit|synthesis|floorplan|pins|power grid|scan|placement
 define stamp
-$(STAMPS)/$(1).md5: $(2) FORCE
+$(STAMPS)/$(1).md5: $(2) flow/config.tcl FORCE
 	@mkdir -p $$(@D) $(LOGS) $(BUILD)/reports
-	@md5sum $(2) > $$@.new
+	@{ md5sum $(2); awk -v keep='design and kit|$(3)' \
+	  '/^# ($(SECTIONS))$$$$/ {section = substr($$$$0, 3)} index("|" keep "|", "|" section "|")' \
+	  flow/config.tcl; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 # synthesis
-$(eval $(call stamp,synth,design.json $(RTL) flow/config.tcl flow/synth.tcl))
+$(eval $(call stamp,synth,design.json $(RTL) flow/synth.tcl,synthesis))
 $(BUILD)/1_synth.v: $(STAMPS)/synth.md5
 	yosys -c flow/synth.tcl > $(LOGS)/1_synth.log
 	awk '/ cells$$/ {print "synthesis:", $$1, "cells,", $$2, "um2"; exit}' $(BUILD)/reports/synth_stat.txt
@@ -43,19 +47,19 @@ $(BUILD)/synth.v: $(BUILD)/1_synth.v
 synth: $(BUILD)/synth.v
 
 # floorplan, power grid, pins and scan flops
-$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(COMMON) flow/floorplan.tcl))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(COMMON) flow/floorplan.tcl,floorplan))
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.md5
 	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_1_floorplan.log
 
-$(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(COMMON) flow/pdn.tcl))
+$(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(COMMON) flow/pdn.tcl,power grid))
 $(BUILD)/2_2_pdn.odb: $(STAMPS)/pdn.md5
 	$(OPENROAD) flow/pdn.tcl > $(LOGS)/2_2_pdn.log
 
-$(eval $(call stamp,pins,$(BUILD)/2_2_pdn.odb $(COMMON) flow/pins.tcl))
+$(eval $(call stamp,pins,$(BUILD)/2_2_pdn.odb $(COMMON) flow/pins.tcl,pins))
 $(BUILD)/2_3_pins.odb: $(STAMPS)/pins.md5
 	$(OPENROAD) flow/pins.tcl > $(LOGS)/2_3_pins.log
 
-$(eval $(call stamp,scan,$(BUILD)/2_3_pins.odb $(COMMON) flow/scan.tcl))
+$(eval $(call stamp,scan,$(BUILD)/2_3_pins.odb $(COMMON) flow/scan.tcl,scan))
 $(BUILD)/2_floorplan.odb: $(STAMPS)/scan.md5
 	$(OPENROAD) flow/scan.tcl > $(LOGS)/2_4_scan.log
 
@@ -64,11 +68,11 @@ floorplan: $(BUILD)/2_floorplan.odb
 # placement
 # The stage fails on a constraint that names nothing and on an endpoint
 # that no constraint reaches, which the timer only warns about.
-$(eval $(call stamp,global,$(BUILD)/2_floorplan.odb $(COMMON) $(CONSTRAINTS) flow/global_place.tcl))
+$(eval $(call stamp,global,$(BUILD)/2_floorplan.odb $(COMMON) $(CONSTRAINTS) flow/global_place.tcl,synthesis|placement))
 $(BUILD)/3_1_global.odb: $(STAMPS)/global.md5
 	$(OPENROAD) flow/global_place.tcl > $(LOGS)/3_1_global.log
 
-$(eval $(call stamp,place,$(BUILD)/3_1_global.odb $(COMMON) $(CONSTRAINTS) flow/place.tcl flow/stitch.tcl))
+$(eval $(call stamp,place,$(BUILD)/3_1_global.odb $(COMMON) $(CONSTRAINTS) flow/place.tcl flow/stitch.tcl,synthesis|scan|placement))
 $(BUILD)/3_place.odb: $(STAMPS)/place.md5
 	$(OPENROAD) flow/place.tcl > $(LOGS)/3_place.log
 	! grep -E 'STA-[0-9]+\] .*(not found|no valid objects)|unconstrained endpoints' $(LOGS)/3_place.log
@@ -80,7 +84,7 @@ early: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $< --out build/signoff/$(DESIGN).early
 
 check-floorplan: $(BUILD)/3_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl $< | tee $(LOGS)/check_floorplan.log
+	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl | tee $(LOGS)/check_floorplan.log
 
 test-check:
 	bash tests/check_floorplan.sh
@@ -91,12 +95,24 @@ image: $(BUILD)/3_place.odb
 model:
 	$(MAKE) -C model
 
+# own checks of the RTL and the constraints
+xcheck:
+	bash scripts/xcheck/run.sh
+
+check-derates: $(BUILD)/synth.v
+	for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	  HZC_SDC=$$sdc HZC_NETLIST=$(BUILD)/synth.v sta -no_splash -exit scripts/check_derates.tcl || exit 1; \
+	done
+	! HZC_SDC=tests/cases/derates_wrong.sdc HZC_NETLIST=$(BUILD)/synth.v sta -no_splash -exit scripts/check_derates.tcl > $(LOGS)/check_derates_bad.log
+
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) test-check
+	$(MAKE) xcheck
+	$(MAKE) check-derates
 
 clean:
 	rm -rf $(BUILD)
