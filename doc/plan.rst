@@ -197,10 +197,13 @@ reads level 0, where forwarding keeps the result exact. The walker never
 waits for a write-back.
 
 The coarse result gates the level-0 read in cycle 1, as the pipeline table
-gives. The rule, the valid bit and the result for the clear depth are all
-registered at edge 0, so the path from the level-1 macro is two 16-bit
-comparisons, a select by the valid bit and the bank enables. The fallback
-of reading level 0 for every block is not used.
+gives. In cycle 0 each rule becomes two 17-bit thresholds, and the block
+is culled when the level-1 max is below the upper one or the level-1 min
+is at or above the lower one. LESS, for example, gives the upper threshold
+zmin + 1 and a lower one that no depth reaches. The thresholds, the valid
+bit and the result for the clear depth are registered at edge 0, so the
+path from the level-1 macro is two magnitude comparisons and the bank
+enables. The fallback of reading level 0 for every block is not used.
 
 Ordering
 --------

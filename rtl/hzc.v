@@ -189,8 +189,6 @@ module hzc (
     wire [31:0]  l1_read_data;
 
     wire [7:0]   stage0_index;
-    wire [15:0]  stage0_zmin;
-    wire [15:0]  stage0_zmax;
     wire         level0_read;
     wire         coarse_culled;
     wire         level0_valid;
@@ -238,8 +236,6 @@ module hzc (
         .pipeline_empty (pipeline_empty),
         .finish         (finish),
         .stage0_index   (stage0_index),
-        .stage0_zmin    (stage0_zmin),
-        .stage0_zmax    (stage0_zmax),
         .level0_read    (level0_read),
         .coarse_culled  (coarse_culled),
         .l1_enable      (l1_enable),
@@ -282,8 +278,6 @@ module hzc (
         .clear_depth   (clear_depth),
         .bin_begin     (bin_begin),
         .stage0_index  (stage0_index),
-        .stage0_zmin   (stage0_zmin),
-        .stage0_zmax   (stage0_zmax),
         .l1_read_data  (l1_read_data),
         .l1_enable     (l1_enable),
         .l1_write      (l1_write),

@@ -1,8 +1,8 @@
 // Level-1 coarse test and the valid bits of both pyramid levels. The test
-// rule is decoded in cycle 0 and the level-1 word is compared in cycle 1,
-// where the result gates the level-0 read. A block not yet written in the
-// bin reads as the clear depth, for which the result is also found in
-// cycle 0, so the valid bit only picks between two finished results.
+// rule is turned into two thresholds in cycle 0 and the level-1 word is
+// compared in cycle 1, where the result gates the level-0 read. A block not
+// yet written in the bin reads as the clear depth, whose result is found in
+// cycle 0 already.
 module hzc_coarse_test (
     input  wire        clk,
     input  wire        reset,
@@ -18,8 +18,6 @@ module hzc_coarse_test (
     input  wire        bin_begin,
 
     input  wire [7:0]  stage0_index,
-    input  wire [15:0] stage0_zmin,
-    input  wire [15:0] stage0_zmax,
     input  wire [31:0] l1_read_data,
     input  wire        l1_enable,
     input  wire        l1_write,
@@ -48,52 +46,55 @@ module hzc_coarse_test (
         end
     end
 
-    // Rule, cycle 0
+    // Thresholds, cycle 0
+    // Each rule is turned into one magnitude compare against a 17-bit
+    // threshold (cull when max < upper or min >= lower), so cycle 1 holds
+    // no equality terms or rule selects behind the macro read.
     wire check_max = (issue_func == 3'd1) | (issue_func == 3'd2) | (issue_func == 3'd3);
     wire check_min = (issue_func == 3'd2) | (issue_func == 3'd4) | (issue_func == 3'd6);
     wire max_strict = (issue_func == 3'd1);
     wire min_strict = (issue_func == 3'd4);
 
-    wire clear_max_fail = (issue_zmin > clear_depth) | (max_strict & (issue_zmin == clear_depth));
-    wire clear_min_fail = (issue_zmax < clear_depth) | (min_strict & (issue_zmax == clear_depth));
+    wire [16:0] upper = !check_max ? 17'd0
+                      : max_strict ? {1'b0, issue_zmin} + 17'd1
+                      : {1'b0, issue_zmin};
+    wire [16:0] lower = !check_min ? 17'h10000
+                      : min_strict ? {1'b0, issue_zmax}
+                      : {1'b0, issue_zmax} + 17'd1;
 
-    reg read_pending;
-    reg coarse_pending;
-    reg rule_max;
-    reg rule_min;
-    reg rule_max_strict;
-    reg rule_min_strict;
-    reg clear_cull;
-    reg l1_valid;
+    wire clear_cull = ({1'b0, clear_depth} < upper) | ({1'b0, clear_depth} >= lower);
+    wire l1_valid = l1_valid_bits[issue_index];
+    wire coarse = issue_valid & issue_coarse;
+
+    reg        read_pending;
+    reg        data_pending;
+    reg        clear_result;
+    reg [16:0] upper_bound;
+    reg [16:0] lower_bound;
 
     always @(posedge clk) begin
         if (reset) begin
             read_pending <= 1'b0;
-            coarse_pending <= 1'b0;
+            data_pending <= 1'b0;
+            clear_result <= 1'b0;
         end else begin
             read_pending <= issue_valid & issue_read;
-            coarse_pending <= issue_valid & issue_coarse;
+            data_pending <= coarse & l1_valid;
+            clear_result <= coarse & !l1_valid & clear_cull;
         end
     end
 
     always @(posedge clk) begin
-        rule_max <= check_max;
-        rule_min <= check_min;
-        rule_max_strict <= max_strict;
-        rule_min_strict <= min_strict;
-        clear_cull <= (check_max & clear_max_fail) | (check_min & clear_min_fail);
-        l1_valid <= l1_valid_bits[issue_index];
+        upper_bound <= upper;
+        lower_bound <= lower;
     end
 
     // Test, cycle 1
     wire [15:0] l1_min = l1_read_data[15:0];
     wire [15:0] l1_max = l1_read_data[31:16];
+    wire data_cull = ({1'b0, l1_max} < upper_bound) | ({1'b0, l1_min} >= lower_bound);
 
-    wire max_fail = (stage0_zmin > l1_max) | (rule_max_strict & (stage0_zmin == l1_max));
-    wire min_fail = (stage0_zmax < l1_min) | (rule_min_strict & (stage0_zmax == l1_min));
-    wire data_cull = (rule_max & max_fail) | (rule_min & min_fail);
-
-    assign coarse_culled = coarse_pending & (l1_valid ? data_cull : clear_cull);
+    assign coarse_culled = (data_pending & data_cull) | clear_result;
     assign level0_read = read_pending & !coarse_culled;
 
     // Level-0 valid bit, sampled with the read

@@ -29,8 +29,6 @@ module hzc_issue (
     output wire        finish,
 
     output wire [7:0]  stage0_index,
-    output wire [15:0] stage0_zmin,
-    output wire [15:0] stage0_zmax,
     input  wire        level0_read,
     input  wire        coarse_culled,
 
@@ -110,8 +108,8 @@ module hzc_issue (
     reg [15:0] stage0_touched;
     reg [15:0] stage0_covered;
     reg [2:0]  stage0_func;
-    reg [15:0] stage0_zmin_reg;
-    reg [15:0] stage0_zmax_reg;
+    reg [15:0] stage0_zmin;
+    reg [15:0] stage0_zmax;
     reg        stage0_test;
     reg        stage0_update;
     reg [3:0]  stage0_rows;
@@ -126,8 +124,8 @@ module hzc_issue (
         stage0_touched <= issue_touched;
         stage0_covered <= issue_covered;
         stage0_func <= issue_func;
-        stage0_zmin_reg <= issue_zmin;
-        stage0_zmax_reg <= issue_zmax;
+        stage0_zmin <= issue_zmin;
+        stage0_zmax <= issue_zmax;
         stage0_test <= issue_test;
         stage0_update <= issue_update;
         stage0_rows <= {|issue_touched[15:12], |issue_touched[11:8], |issue_touched[7:4], |issue_touched[3:0]}
@@ -172,8 +170,8 @@ module hzc_issue (
         stage1_touched <= stage0_touched;
         stage1_covered <= stage0_covered;
         stage1_func <= stage0_func;
-        stage1_zmin <= stage0_zmin_reg;
-        stage1_zmax <= stage0_zmax_reg;
+        stage1_zmin <= stage0_zmin;
+        stage1_zmax <= stage0_zmax;
         stage1_test <= stage0_test;
         stage1_culled <= coarse_culled;
         stage1_first <= stage0_first;
@@ -246,8 +244,6 @@ module hzc_issue (
 
     // Outputs
     assign stage0_index = stage0_index_reg;
-    assign stage0_zmin = stage0_zmin_reg;
-    assign stage0_zmax = stage0_zmax_reg;
 
     assign read_load = read_rows;
     assign stage_writer = writer[6:2];
