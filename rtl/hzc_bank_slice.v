@@ -103,7 +103,8 @@ module hzc_bank_slice (
         .gclk        (lane_clock)
     );
 
-    reg [5:0]  select;
+    reg [4:0]  older_select;
+    reg [3:0]  recent_select;
     reg [15:0] lane_zmin;
     reg [15:0] lane_zmax;
     reg        flat_primitive;
@@ -121,8 +122,17 @@ module hzc_bank_slice (
     reg [3:0]  lane_touched;
     reg [3:0]  lane_covered;
 
+    // The stage-3 select has a copy in each lane, loaded only when that
+    // lane's tile matters, which cuts its fanout to one tile and keeps the
+    // copies apart in synthesis.
+    integer lane;
+
     always @(posedge read_clock) begin
-        select <= forward_match;
+        older_select <= {forward_match[5:2], forward_match[0]};
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            if (touched[lane] | update)
+                recent_select[lane] <= forward_match[1];
+        end
     end
 
     always @(posedge clk) begin
@@ -157,12 +167,11 @@ module hzc_bank_slice (
 
     // The stage-3 source closes the back-to-back loop through the lanes, so
     // it enters the mux last and the other five are combined ahead of it.
-    wire [127:0] older_row = ({128{select[0]}} & read_row)
-                           | ({128{select[2]}} & stage4_row)
-                           | ({128{select[3]}} & stage5_row)
-                           | ({128{select[4]}} & stage6_row)
-                           | ({128{select[5]}} & hold_row);
-    wire [127:0] source_row = select[1] ? stage3_row : older_row;
+    wire [127:0] older_row = ({128{older_select[0]}} & read_row)
+                           | ({128{older_select[1]}} & stage4_row)
+                           | ({128{older_select[2]}} & stage5_row)
+                           | ({128{older_select[3]}} & stage6_row)
+                           | ({128{older_select[4]}} & hold_row);
 
     // Lanes
     wire [127:0] lane_row;
@@ -172,7 +181,8 @@ module hzc_bank_slice (
     generate
         for (column = 0; column < 4; column = column + 1) begin : g_lane
             hzc_lane u_lane (
-                .tile           (source_row[32*column+31:32*column]),
+                .tile           (recent_select[column] ? stage3_row[32*column+31:32*column]
+                                                       : older_row[32*column+31:32*column]),
                 .zmin           (lane_zmin),
                 .zmax           (lane_zmax),
                 .flat_primitive (flat_primitive),
