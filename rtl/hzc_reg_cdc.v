@@ -1,10 +1,10 @@
 // Reads of core registers cross to clk_core and back with a four-phase
 // request and acknowledge. The core side loads a holding register and raises
 // its acknowledge, and the register side takes the holding register once it
-// sees that acknowledge. A core reset sets a flag that stays up until the
-// core side has seen the request low, and while the register side sees the
-// flag it ends every read at once with data 0. So neither reset can hang the
-// port or pair a request with a stale acknowledge, at any clock ratio.
+// sees that acknowledge. The core side of the handshake keeps running through
+// a core reset and answers with data 0 then, so a core reset never breaks the
+// handshake and a read never waits for it. CONTROL reaches the core through a
+// plain synchronizer.
 module hzc_reg_cdc (
     input  wire        reg_clk,
     input  wire        reg_reset,
@@ -26,11 +26,9 @@ module hzc_reg_cdc (
 
     reg        request;
     reg        acknowledge;
-    reg        core_recovering;
     reg [31:0] hold;
     wire       request_seen;
     wire       acknowledge_seen;
-    wire       recovering_seen;
 
     // The synchronizers on this crossing are never reset, so after either
     // reset they show the real level on the other side and not a cleared one.
@@ -43,45 +41,32 @@ module hzc_reg_cdc (
         .q     (acknowledge_seen)
     );
 
-    hzc_sync u_recovering_sync (
-        .clk   (reg_clk),
-        .reset (1'b0),
-        .d     (core_recovering),
-        .q     (recovering_seen)
-    );
-
-    // Read handshake
-    wire request_start = read_request & !request & !acknowledge_seen & !recovering_seen;
+    // A register reset drops the request without an acknowledge. The next
+    // request waits until the acknowledge is seen low, and the register
+    // reset's minimum length lets the core side see the drop first.
+    wire request_start = read_request & !request & !acknowledge_seen;
 
     always @(posedge reg_clk) begin
         if (reg_reset)
             request <= 1'b0;
         else if (request)
-            request <= !acknowledge_seen & !recovering_seen;
+            request <= !acknowledge_seen;
         else
             request <= request_start;
     end
 
-    assign read_done = request ? (acknowledge_seen | recovering_seen) : (read_request & recovering_seen);
-    assign read_data = (request & acknowledge_seen) ? hold : 32'd0;
+    assign read_done = request & acknowledge_seen;
+    assign read_data = hold;
 
     // Core side
+    // The acknowledge follows the request and has no reset, because the
+    // register side must see every acknowledge that it caused.
     hzc_sync u_request_sync (
         .clk   (core_clk),
         .reset (1'b0),
         .d     (request),
         .q     (request_seen)
     );
-
-    // Core reset flag
-    always @(posedge core_clk) begin
-        if (core_reset)
-            core_recovering <= 1'b1;
-        else if (!request_seen)
-            core_recovering <= 1'b0;
-    end
-
-    wire serve = request_seen & !core_recovering;
 
     reg [31:0] selected;
 
@@ -95,15 +80,12 @@ module hzc_reg_cdc (
     end
 
     always @(posedge core_clk) begin
-        if (serve & !acknowledge)
-            hold <= selected;
+        if (request_seen & !acknowledge)
+            hold <= core_reset ? 32'd0 : selected;
     end
 
     always @(posedge core_clk) begin
-        if (core_reset)
-            acknowledge <= 1'b0;
-        else
-            acknowledge <= serve;
+        acknowledge <= request_seen;
     end
 
     // CONTROL into the core
