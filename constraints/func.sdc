@@ -100,29 +100,23 @@ set_max_delay -ignore_clock_latency 4000 -from [get_ports rst_reg_n]
 # No hold check on the asynchronous pin.
 set_false_path -hold -from [get_ports rst_reg_n]
 
-# register to core synchronizers
-# The read request and the two CONTROL bits enter clk_core only through
-# two-flop synchronizers, and the acknowledge and the core's recovery flag
-# return the same way. The exceptions name the D pins of all their first
-# stages, and each takes only those clocked on its far side. The scan
-# inputs of the same flops are left out, as chain paths stay in one clock
-# and keep their checks.
-set sync_first_stages [get_pins u_reg_cdc.u_*_sync.stage1*/D]
-# The wire into each first stage is bounded to one core period, ignoring
-# clock latency, so that it cannot take the second stage's settling time.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_reg] -to $sync_first_stages
+# register to core crossings
+# Every path from clk_reg into clk_core ends on the first stage of a
+# two-flop synchronizer (the read request and the two CONTROL bits) or on
+# the core's read hold register, whose select is held from before the read
+# request rises until the acknowledge returns, while the register loads only
+# once the synchronized request is seen, two core cycles later. We bound the
+# whole clock pair to one core period, ignoring clock latency, rather than
+# naming the hold flops, whose names synthesis takes from the nets they
+# drive. sign-off's crossing check holds the structure behind this bound.
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # No hold check across asynchronous clocks.
-set_false_path -hold -from [get_clocks clk_reg] -to $sync_first_stages
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
-# read select into the core hold register
-# The select is held from before the read request is raised until the
-# acknowledge returns, and the hold register loads only once the
-# synchronized request is seen, at least two core cycles later. One core
-# period bounds the skew between the select bits and the request.
-set select_to_core [get_pins u_reg_cdc.hold*/D]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_reg] -to $select_to_core
-# No hold check, as the select is stable when the register loads.
-set_false_path -hold -from [get_clocks clk_reg] -to $select_to_core
+# first stages of the synchronizers into clk_reg
+# The scan inputs of the same flops are left out, as chain paths stay in
+# one clock and keep their checks.
+set sync_first_stages [get_pins u_reg_cdc.u_*_sync.stage1*/D]
 
 # core to register synchronizers
 # Bounded and without hold as on the way in.
