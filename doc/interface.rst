@@ -346,7 +346,9 @@ stable and ``reg_req`` high until the cycle in which ``reg_ack`` is high.
 the data in that cycle (it is 0 in every other cycle). A new request may
 start in the cycle after ``reg_ack``. A request to an address that is not in
 the table reads 0, and a write to it or to a read-only register is
-acknowledged and has no effect.
+acknowledged and has no effect. A request to ``ID``, ``CONTROL`` or an
+unmapped address is acknowledged two ``clk_reg`` cycles after ``reg_req``
+rises, and a read of a core register within seven.
 
 .. list-table::
    :header-rows: 1
@@ -429,10 +431,10 @@ after the pin falls until 3 cycles after it rises.
        acknowledge. The core keeps running.
 
 The core reset's minimum covers the synchronizer, the clock-gate latch and
-one clock cycle of reset. It is also longer than one ``clk_reg`` period plus
-the setup of its synchronizer (about 4.1 ns against 14.5 ns), so the register
-side always sees that the core was reset and can end a read that the core
-will no longer answer.
+one clock cycle of reset, with margin. The register reset's minimum also
+lets the crossing to the core clear a read that the reset drops. The read
+crossing keeps answering through a core reset, so no reset length of either
+domain can hang the register port.
 
 While the core logic is in reset ``prim_ready`` and ``mask_valid`` are low,
 from the first cycle on, and stay low until the cycle after it leaves reset.

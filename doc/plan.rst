@@ -43,7 +43,8 @@ Units
    * - ``hzc_sweep``
      - bin-end retest of the survivors through the walker and the lanes
    * - ``hzc_out_queue``
-     - 16-entry mask FIFO and the pin registers with the skid buffer
+     - mask queue of 16 words: a 14-entry FIFO, the skid register and the
+       pin register
    * - ``hzc_regs``
      - register file on ``clk_reg``
    * - ``hzc_reg_cdc``
