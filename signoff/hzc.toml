@@ -2,9 +2,13 @@ include = "signoff/hzc.limits.toml"
 design = "design.json"
 patience = 4
 
+# database under judgement; -D database=3_place.odb judges the placed one
+[vars]
+database = "final.odb"
+
 [files]
 synth = "build/hzc/synth.v"
-odb = "build/hzc/final.odb"
+odb = "build/hzc/$database"
 gds = "build/hzc/final.gds"
 
 # kit memories
@@ -96,16 +100,17 @@ modes = ["func"]
 reason = "asynchronous reset pins into three-flop reset synchronizers"
 
 # register crossing
-# The request, acknowledge and recovery flops go by the net names that
-# synthesis gives them, the d inputs of their synchronizers.
+# The read request and acknowledge are levels of a four-phase handshake, and
+# the CONTROL bits are quasi-static levels. Each enters the other clock
+# through a two-flop synchronizer.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_cdc.u_*_sync.d", "cull_enable", "retest_enable"]
-reason = "read request and CONTROL into clk_core, read acknowledge and core recovery flag into clk_reg, each a level through two flops"
+from = ["u_reg_cdc.request", "u_reg_cdc.acknowledge", "cull_enable", "retest_enable"]
+reason = "read request into clk_core, read acknowledge into clk_reg, and CONTROL into clk_core, each a level through two flops"
 
 [[crossing]]
 scheme = "qualified"
-from = ["read_select"]
+from = ["u_regs.core_select"]
 to = ["u_reg_cdc.hold"]
 reason = "read select held while the request is open, and the hold register loads only on the synchronized request"
 
