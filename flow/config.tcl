@@ -97,6 +97,10 @@ set sync_first_stage {*.stage1*}
 
 # placement
 set place_density 0.62
+# repair_design derives a wire limit of about 12 um from this kit's RC and
+# strings a buffer every 12 um on long nets. At 100 um the slew and
+# capacitance limits still hold, with a sixth of the buffers.
+set max_wire_length 100
 set signal_layers {M2 M7}
 # SLVT stays out until timing repair after the clock tree.
 set place_dont_use [concat $synth_dont_use *_SL]

@@ -12,7 +12,7 @@ source flow/stitch.tcl
 # flop is buffered for shift mode as well.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement
@@ -39,7 +39,7 @@ foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_p
   set first 0
   for {set i 0} {$i < [llength $pins]} {incr i} {
     set cell [get_cells -quiet -of_objects [lindex $pins $i]]
-    if {[string match */CLK [get_full_name [lindex $pins $i]]]
+    if {[string match -nocase */clk [get_full_name [lindex $pins $i]]]
         && ![string match ICG* [get_property $cell ref_name]]} {
       set first $i
       break

@@ -24,6 +24,13 @@ foreach module $synth_keep_modules {
   setattr -set keep 1 $module/t:\$dff $module/t:\$sdff
 }
 
+# register names
+# A flop is named after the net it drives, and flattening leaves several
+# names on one net, of which Yosys keeps the shortest (u_reg_cdc.hold
+# became read_data). An attribute on each register's own wire makes that
+# name win, so flops keep the RTL names that the constraints use.
+setattr -set register_name 1 {t:$dff} {%co:+[Q]} {w:*} %i
+
 # generic synthesis
 synth -top $design -flatten -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -465,6 +465,26 @@ proc reaches_port {net port} {
   return 0
 }
 
+# port that drives a net, through any repair buffers
+proc driving_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 set scan_errors {}
 set scan_flops 0
 set plain_flops 0
@@ -472,8 +492,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     incr scan_flops
-    set enable [[$inst findITerm SE] getNet]
-    if {$enable eq "NULL" || ![reaches_port $enable scan_en]} {
+    if {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
       lappend scan_errors "[$inst getName] SE not on scan_en"
     }
   } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {

@@ -15,6 +15,7 @@ options.lefdef_config.lef_files = [lef_dir + name for name in (
     "fakeram_256x64.lef",
 )]
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.macro_resolution_mode = 1
 
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)
@@ -22,11 +23,12 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 
 # outlines, macros (their M4 blockage), pins and M9 straps, with a
 # dither pattern each: solid, hollow or sparse
 shown = {
-    "OUTLINE": ("#404040", 1),
+    "OUTLINE": ("#5070a0", 1),
     "M4": ("#9090a0", 0),
     "M4.PIN": ("#d00000", 0),
     "M5.PIN": ("#d00000", 0),
