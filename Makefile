@@ -106,7 +106,7 @@ check-derates: $(BUILD)/synth.v
 	! HZC_SDC=tests/cases/derates_wrong.sdc HZC_NETLIST=$(BUILD)/synth.v sta -no_splash -exit scripts/check_derates.tcl > $(LOGS)/check_derates_bad.log
 
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
