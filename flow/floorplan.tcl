@@ -48,13 +48,14 @@ proc macro_size {master} {
 # banks meet back to back.
 lassign [macro_size fakeram_256x128] bank_width bank_height
 set banks [instances_of fakeram_256x128]
-set x $core_west
 set y [expr {$core_north - $bank_height}]
-foreach bank $banks orient {MY R0 MY R0} gap [list $channel_width 0 $channel_width 0] {
+set second_pair [expr {$core_west + 2 * $bank_width + $channel_width}]
+set positions [list $core_west [expr {$core_west + $bank_width + $channel_width}] \
+  $second_pair [expr {$second_pair + $bank_width + $channel_width}]]
+foreach bank $banks orient {MY R0 MY R0} x $positions {
   place_macro -macro_name $bank -location [list $x $y] -orientation $orient
-  set x [expr {$x + $bank_width + $gap}]
 }
-set strip_west $x
+set strip_west [expr {[lindex $positions end] + $bank_width}]
 
 # level-1 macro
 # Under the notch at the inner corner, pins west toward the bank row.
@@ -72,15 +73,12 @@ foreach level1 [instances_of fakeram7_256x32] {
 # east edge.
 lassign [macro_size fakeram_256x64] survivor_width survivor_height
 set survivors [instances_of fakeram_256x64]
-set x [expr {$core_west + 2 * $channel_width}]
-set east_pair_x [expr {$core_east - 2 * $survivor_width - $channel_width}]
-foreach survivor $survivors orient {MY R0 MY R0} next [list $channel_width $east_pair_x $channel_width 0] {
+set west_pair [expr {$core_west + 2 * $channel_width}]
+set east_pair [expr {$core_east - 2 * $survivor_width - $channel_width}]
+set positions [list $west_pair [expr {$west_pair + $survivor_width + $channel_width}] \
+  $east_pair [expr {$east_pair + $survivor_width + $channel_width}]]
+foreach survivor $survivors orient {MY R0 MY R0} x $positions {
   place_macro -macro_name $survivor -location [list $x $core_south] -orientation $orient
-  if {$next == $channel_width} {
-    set x [expr {$x + $survivor_width + $channel_width}]
-  } else {
-    set x $next
-  }
 }
 
 foreach name [concat $banks [instances_of fakeram7_256x32] $survivors] {

@@ -92,6 +92,8 @@ foreach inst [$block getInsts] {
     set bank_row_south [expr {min($bank_row_south, [ord::dbu_to_microns [[$inst getBBox] yMin]])}]
   }
 }
+# Listed from the top down, so the core clock sits right under the bank
+# row, nearest the middle of the edge.
 set west_pins [ports_like {clk_core rst_core_n clk_reg rst_reg_n reg_req reg_write reg_ack
   reg_addr* reg_wdata* reg_rdata* scan_en scan_in* scan_out*}]
 spread_pins [lreverse $west_pins] west 0 [expr {$core_margin + 1.0}] [expr {$bank_row_south - 1.0}]

@@ -65,3 +65,12 @@ and macro area.
      - 0.099
      - not routed
      - 15,576
+   * - 008 CI, clean clone
+     - 453a989
+     - placement, early sign-off, floorplan check
+     - -36.1
+     - -0.06
+     - -16.8
+     - 0.099
+     - not routed
+     - 15,576
