@@ -28,4 +28,6 @@ MODEL
 files=$(cd "$root" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 (cd "$root" && iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb scripts/xcheck/xcheck_tb.v $files "$out"/fakeram*.v "$out/icg.v")
 vvp -n "$out/xcheck.vvp" | tee "$out/xcheck.log"
-tail -n 1 "$out/xcheck.log" | grep -qx 'XCHECK PASS'
+# Icarus prints its own line after the bench's verdict
+grep -qx 'XCHECK PASS' "$out/xcheck.log"
+! grep -q 'XCHECK FAIL' "$out/xcheck.log"
