@@ -55,7 +55,13 @@ Units
      - wrappers of the clock-gate cell and the synchronizers
 
 The block is built with ``LANES = 16``: four bank slices of four lanes, one
-lane per tile of a block. ``LANES = 8`` is specified below but not built.
+lane per tile of a block. ``LANES = 8`` is specified below but not built. At
+16 lanes the first placement held 50,320 cells with taps and buffers (run
+007), the nearest of the two choices to the planned 50,000. The 8-lane
+count was estimated, not synthesized: one lane synthesizes alone to about
+920 generic cells against 40,517 for the whole block, so dropping eight
+lanes and adding the column select leaves about 17% fewer cells, near
+42,000 placed.
 
 Memories
 --------
