@@ -18,14 +18,14 @@ CONSTRAINTS := scripts/tech_setup.tcl constraints/func.sdc
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF := signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan place early check-floorplan test-check image model xcheck check-derates ci clean FORCE
+.PHONY: all synth floorplan place tree groute droute gds early check-floorplan test-check image model xcheck check-derates ci clean FORCE
 all: place
 
 # content stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on new content and never on a new date.
 # Of flow/config.tcl a stage reads the kit settings and its own sections.
-SECTIONS := design and kit|synthesis|floorplan|pins|power grid|scan|placement
+SECTIONS := design and kit|synthesis|floorplan|pins|power grid|scan|placement|clock tree|routing
 define stamp
 $(STAMPS)/$(1).md5: $(2) flow/config.tcl FORCE
 	@mkdir -p $$(@D) $(LOGS) $(BUILD)/reports
@@ -78,6 +78,27 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.md5
 	! grep -E 'STA-[0-9]+\] .*(not found|no valid objects)|unconstrained endpoints' $(LOGS)/3_place.log
 
 place: $(BUILD)/3_place.odb
+
+# clock tree, routing, fill and GDS
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(COMMON) $(CONSTRAINTS) flow/cts.tcl,clock tree))
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.md5
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log
+
+$(eval $(call stamp,grt,$(BUILD)/4_cts.odb $(COMMON) $(CONSTRAINTS) flow/grt.tcl,routing))
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt.md5
+	$(OPENROAD) flow/grt.tcl > $(LOGS)/5_1_grt.log
+
+$(eval $(call stamp,drt,$(BUILD)/5_1_grt.odb $(COMMON) flow/drt.tcl,routing))
+$(BUILD)/final.odb: $(STAMPS)/drt.md5
+	$(OPENROAD) flow/drt.tcl > $(LOGS)/5_2_drt.log
+
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.sh
+	bash scripts/stream_gds.sh $(BUILD) > $(LOGS)/6_gds.log 2>&1
+
+tree: $(BUILD)/4_cts.odb
+groute: $(BUILD)/5_1_grt.odb
+droute: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # checks
 early: $(BUILD)/3_place.odb

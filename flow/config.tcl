@@ -104,3 +104,17 @@ set max_wire_length 100
 set signal_layers {M2 M7}
 # SLVT stays out until timing repair after the clock tree.
 set place_dont_use [concat $synth_dont_use *_SL]
+
+# clock tree
+# First pass: the tool's tree with clustered leaves, LVT buffers. SLVT is
+# allowed from the repair after the tree on, within the 25% share.
+set tree_root_buffer BUFx16f_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_cluster_size 20
+set tree_cluster_diameter 30
+set repair_dont_use $synth_dont_use
+set hold_margin_ps 10
+set repair_utilization 75
+
+# routing
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
