@@ -86,10 +86,13 @@ Architecture review
        holds at most 16.
      - scoreboard model, and bench ``review`` (a writing draw followed by a
        test-only draw of another function on the same blocks, and long runs
-       of alternating one-primitive draws). The block itself never holds
-       more than about 14 draws, because the input queue fills first, so
-       the bench does not reach the 16-entry limit. Only the scoreboard
-       model reaches it.
+       of alternating one-primitive draws). The bench holds at most 14 draws
+       in its runs as far as a scratch probe showed. A long primitive
+       followed by one-block draws of alternating state can reach 16
+       (``tests/cases/model_entry_limit.txt``, from the scoreboard model),
+       but that case is not in the bench yet and the ports cannot show a
+       lost entry, so the 16-entry limit is covered by the scoreboard model
+       alone.
    * - R7
      - ``prim_ready`` was still high in the first cycle of a core reset,
        because its pin register has a synchronous reset. A word was taken

@@ -321,8 +321,9 @@ Flow control
 
 ``prim_ready`` may fall and rise in any cycle. It is low while the input
 queue is full (no word leaves the queue while a bin-end retest runs), while
-the scoreboard cannot take one more draw (a draw is a run of primitives with
-the same func and write, and at most 16 are held), and in every cycle in
+the scoreboard holds 14 or more draws (a draw is a run of primitives with
+the same func and write, and up to two more words can still enter, so at
+most 16 are held), and in every cycle in
 which the core logic is in reset. The producer may hold
 ``prim_valid`` high with stable data or drop it at any time; a word is taken
 only in a cycle with both high.
@@ -374,7 +375,9 @@ rises, and a read of a core register within seven.
      - RO
      - 0
      - [0] bin open, [1] retest running, [2] block idle (no word held
-       anywhere and no mask waiting), [8:4] draws held by the scoreboard,
+       anywhere and no mask waiting), [8:4] draws held by the scoreboard (the youngest draw is held
+       until the next one opens, so an idle block reads 1 here after its
+       first primitive, until a core reset),
        [26:16] survivors stored in the open bin
    * - 0x03
      - ``PRIM_COUNT``

@@ -722,9 +722,10 @@ Draw B (LESS, no write) has P2 (zmin = zmax = 0x6000) on block 5, issued in
 cycle 1. In draw order block 5 holds 0x8000 when P2 is tested, so P2
 passes.
 
-P2 reads level 1 at edge 1 and finds {0x2000, 0x2000}, because P1 writes
-level 1 only at edge 6. On that word the coarse test would cull P2. Draw A
-is still held, so P2 ignores the coarse result and reads level 0 at edge 2.
+Level 1 still holds {0x2000, 0x2000} for block 5 in cycle 1, because P1
+writes it only at edge 6, and on that word the coarse test would cull P2.
+Draw A is still held, so P2 makes no level-1 read at all and reads level 0
+at edge 2.
 Its match vector finds P1 at d = 1, the stage-3 register supplies
 {0x8000, 0x8000}, and P2's tiles pass. P1 leaves cycle 7 at edge 7, draw A
 closes, and blocks of draw B from cycle 8 on use their coarse results again,
