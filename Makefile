@@ -114,6 +114,7 @@ image: $(BUILD)/3_place.odb
 	klayout -zz -rd def_file=$(BUILD)/3_place.def -rd png=runs/hzc_place.png -r scripts/layout_image.py
 
 model:
+	command -v rumur > /dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; }
 	$(MAKE) -C model
 
 # own checks of the RTL and the constraints
