@@ -18,7 +18,7 @@ CONSTRAINTS := scripts/tech_setup.tcl constraints/func.sdc
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF := signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan place tree groute droute gds early check-floorplan test-check image model xcheck check-derates ci clean FORCE
+.PHONY: all synth floorplan place cts tree route groute droute final gds views checks test-clock signoff early check-floorplan test-check image model xcheck check-derates ci clean FORCE
 all: place
 
 # content stamps
@@ -80,25 +80,33 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.md5
 place: $(BUILD)/3_place.odb
 
 # clock tree, routing, fill and GDS
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(COMMON) $(CONSTRAINTS) flow/cts.tcl,clock tree))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(COMMON) $(CONSTRAINTS) flow/clock.tcl,clock tree))
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.md5
-	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log
+	$(OPENROAD) flow/clock.tcl > $(LOGS)/4_cts.log
 
-$(eval $(call stamp,grt,$(BUILD)/4_cts.odb $(COMMON) $(CONSTRAINTS) flow/grt.tcl,routing))
-$(BUILD)/5_1_grt.odb: $(STAMPS)/grt.md5
-	$(OPENROAD) flow/grt.tcl > $(LOGS)/5_1_grt.log
+$(eval $(call stamp,route,$(BUILD)/4_cts.odb $(COMMON) $(CONSTRAINTS) flow/route.tcl,routing))
+$(BUILD)/5_2_route.odb: $(STAMPS)/route.md5
+	$(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log
 
-$(eval $(call stamp,drt,$(BUILD)/5_1_grt.odb $(COMMON) flow/drt.tcl,routing))
-$(BUILD)/final.odb: $(STAMPS)/drt.md5
-	$(OPENROAD) flow/drt.tcl > $(LOGS)/5_2_drt.log
+$(eval $(call stamp,final,$(BUILD)/5_2_route.odb $(COMMON) $(CONSTRAINTS) flow/finish.tcl,routing))
+$(BUILD)/final.odb: $(STAMPS)/final.md5
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_final.log
 
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.sh
 	bash scripts/stream_gds.sh $(BUILD) > $(LOGS)/6_gds.log 2>&1
 
-tree: $(BUILD)/4_cts.odb
-groute: $(BUILD)/5_1_grt.odb
-droute: $(BUILD)/final.odb
+# One session a corner, since a model written with several corners loaded
+# takes the slow clock-to-output at the fast corner.
+$(BUILD)/views/hzc_slow.lib: $(BUILD)/final.odb flow/finish.tcl
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/finish.tcl > $(LOGS)/6_view_$$corner.log || exit 1; \
+	done
+
+cts tree: $(BUILD)/4_cts.odb
+route groute droute: $(BUILD)/5_2_route.odb
+final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
+views: $(BUILD)/views/hzc_slow.lib $(BUILD)/final.gds
 
 # checks
 early: $(BUILD)/3_place.odb
@@ -126,6 +134,31 @@ check-derates: $(BUILD)/synth.v
 	  HZC_SDC=$$sdc HZC_NETLIST=$(BUILD)/synth.v sta -no_splash -exit scripts/check_derates.tcl || exit 1; \
 	done
 	! HZC_SDC=tests/cases/derates_wrong.sdc HZC_NETLIST=$(BUILD)/synth.v sta -no_splash -exit scripts/check_derates.tcl > $(LOGS)/check_derates_bad.log
+
+# own checks of the layout
+checks: $(BUILD)/final.gds
+	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_clock_layers.tcl | tee $(LOGS)/check_clock_layers.log
+	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_vt_share.tcl | tee $(LOGS)/check_vt_share.log
+	for corner in slow typical fast; do \
+	  CHECK_DB=$(BUILD)/final.odb CORNER=$$corner $(OPENROAD) scripts/check_skew.tcl || exit 1; \
+	  for mode in func shift; do \
+	    CHECK_DB=$(BUILD)/final.odb CORNER=$$corner MODE=$$mode $(OPENROAD) scripts/check_clock_slew.tcl || exit 1; \
+	  done; \
+	done 2>&1 | tee $(LOGS)/check_clock.log
+	scripts/scan_shift/run.sh $(BUILD)/final.odb $(BUILD)/reports/scan_chains.txt $(BUILD)/scan_shift
+
+test-clock:
+	bash tests/check_clock.sh
+	bash tests/check_scan_shift.sh
+
+# Everything from a clean checkout to GDS, then the sign-off command and
+# every own check. Any failure fails the target.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) views
+	$(SIGNOFF) --out build/signoff_full
+	$(MAKE) checks
+	$(MAKE) test-clock
 
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci

@@ -1,0 +1,81 @@
+# Fill, final database and hand-off views
+#
+# With VIEW_CORNER set (slow, fast or typical) it writes that corner's
+# timing model alone, in a session with only that corner's Liberty, since
+# with several corners loaded the fast model takes the slow clock-to-output.
+
+if {[info exists ::env(VIEW_CORNER)]} {
+  source flow/config.tcl
+  if {[info exists ::env(STAGE_DIR)]} {
+    set build_dir $::env(STAGE_DIR)
+  }
+  set corner $::env(VIEW_CORNER)
+  set tags {slow SS fast FF typical TT}
+  if {![dict exists $tags $corner]} {
+    error "VIEW_CORNER must be one of [dict keys $tags]"
+  }
+  set tag [dict get $tags $corner]
+  set_thread_count $threads
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  source $platform_dir/liberty_suppressions.tcl
+  foreach lib [string map [list _SS_ _${tag}_] $libs(slow)] {
+    read_liberty $lib
+  }
+  read_db $build_dir/final.odb
+  read_spef $build_dir/final.spef
+  set ::clock_tree_built 1
+  source scripts/tech_setup.tcl
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  # The ports' own drivers stay out, or every arc carries the clock
+  # driver's delay.
+  set_drive 0 [all_inputs]
+  file mkdir $build_dir/views
+  write_timing_model -library_name hzc_$corner -cell_name hzc $build_dir/views/hzc_$corner.lib
+  return
+}
+
+source flow/setup.tcl
+if {[info exists ::env(STAGE_DIR)]} {
+  set build_dir $::env(STAGE_DIR)
+}
+set reports $build_dir/reports
+load_stage 5_2_route
+
+# fill
+# Every free site gets a filler and the taps stay. Decap cells are left
+# out, because their metal can come too close to the routed wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# final database
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $build_dir/6_final.odb
+file copy -force $build_dir/6_final.odb $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_abstract_lef -bloat_occupied_layers $build_dir/hzc.lef
+
+# parasitics and final timing
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+write_sdc $build_dir/final.sdc
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 1 > $reports/6_final_setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/6_final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+  > $reports/6_final_electrical.txt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
