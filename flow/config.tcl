@@ -117,4 +117,10 @@ set hold_margin_ps 10
 set repair_utilization 75
 
 # routing
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Repair brings SLVT cells, and the filler needs cells of each threshold.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${fill}_ASAP7_75t_$flavour
+  }
+}

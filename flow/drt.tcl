@@ -1,4 +1,4 @@
-# Detailed routing, then fill and the final database
+# Detailed routing
 
 source flow/setup.tcl
 load_stage 5_1_grt
@@ -6,12 +6,3 @@ set_routing_layers -signal [join $signal_layers -]
 
 detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt -verbose 1
 write_db $build_dir/5_2_route.odb
-
-# fill
-# Every row is filled and the taps stay, as the DRC deck wants.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
