@@ -2,14 +2,16 @@ include = "signoff/hzc.limits.toml"
 design = "design.json"
 patience = 4
 
-# database under judgement; -D database=3_place.odb judges the placed one
+# build folder and database under judgement; -D database=3_place.odb
+# judges the placed one
 [vars]
+build = "build/hzc"
 database = "final.odb"
 
 [files]
-synth = "build/hzc/synth.v"
-odb = "build/hzc/$database"
-gds = "build/hzc/final.gds"
+synth = "$build/synth.v"
+odb = "$build/$database"
+gds = "$build/final.gds"
 
 # kit memories
 [[macro]]
