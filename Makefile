@@ -39,6 +39,7 @@ endef
 $(eval $(call stamp,synth,design.json $(RTL) flow/synth.tcl,synthesis))
 $(BUILD)/1_synth.v: $(STAMPS)/synth.md5
 	yosys -c flow/synth.tcl > $(LOGS)/1_synth.log
+	cp $@ $(BUILD)/synth.v
 	awk '/ cells$$/ {print "synthesis:", $$1, "cells,", $$2, "um2"; exit}' $(BUILD)/reports/synth_stat.txt
 
 $(BUILD)/synth.v: $(BUILD)/1_synth.v
