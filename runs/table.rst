@@ -1,12 +1,14 @@
 Runs of hzc
 ===========
 
-Timing is at placement, SS with the SDC's derates and uncertainty, ideal
-clocks and parasitics estimated from placement. Hold is the worst at
-either corner with ideal clocks, so it only shows that no path is short
-by design. Overflow is the global placer's at its last iteration. No run
-has been routed yet, so there is no DRC count. Area is the placed cell
-and macro area.
+Up to run 008 timing is at placement, SS with the SDC's derates and
+uncertainty, ideal clocks and parasitics estimated from placement. Hold is
+the worst at either corner with ideal clocks there, so it only shows that
+no path is short by design, and overflow is the global placer's at its last
+iteration. Run 009 is routed: its timing is sign-off's on extracted
+parasitics (setup at SS, hold at FF), its overflow the global router's and
+its DRC count the router's. Area is the placed cell area as each stage
+reports it (run 009: after repair, before fill).
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +76,12 @@ and macro area.
      - 0.099
      - not routed
      - 15,576
+   * - 009 first back-end pass
+     - 453a989
+     - GDS, whole sign-off (FAIL, listed)
+     - -29.4
+     - -2.6
+     - -0.6
+     - 0
+     - 0
+     - 16,640
