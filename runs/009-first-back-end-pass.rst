@@ -51,7 +51,8 @@ Sign-off said FAIL. What failed, and why:
    * - equiv
      - 4,686 registers differ
      - the configuration read a synth.v from an older RTL; make now refreshes
-       it with every synthesis (rerun in the table below)
+       it with every synthesis. Rerun with the matching netlist
+       (``--only equiv,gatesim,size``): equiv 6 of 6, gatesim 24 of 24, pass
    * - record
      - no row
      - no whole run has passed yet

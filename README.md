@@ -57,7 +57,7 @@ Closed, with the run that shows it:
   placement at 0.909 ns within 45 ps at SS (run 007), with early sign-off
   and the floorplan check in CI (run 008).
 * A first pass to GDS that routes with no violation and passes drc, lvs,
-  crossings, structure, rtl and gatesim (run 009).
+  crossings, structure, equiv, rtl and gatesim (run 009).
 
 Open:
 
