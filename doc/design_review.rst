@@ -113,8 +113,9 @@ Architecture review
      - four-state Icarus run from all-X with every clock-gate latch closed
        (``make xcheck``). No flop behind a gate has a reset in this RTL, so
        the run shows the control outputs known after the minimum resets
-       rather than a gated reset itself. Gate-level simulation from random
-       starts (sign-off's gatesim) has not run yet.
+       rather than a gated reset itself. Sign-off's gate-level simulation
+       from three random starts and from all ones passed every bench run on
+       both netlists in run 009.
 
 Review of the plan
 ------------------
