@@ -35,7 +35,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set_drive 0 [all_inputs]
   file mkdir $build_dir/views
   write_timing_model -library_name hzc_$corner -cell_name hzc $build_dir/views/hzc_$corner.lib
-  return
+  exit
 }
 
 source flow/setup.tcl
@@ -46,9 +46,11 @@ set reports $build_dir/reports
 load_stage 5_2_route
 
 # fill
-# Every free site gets a filler and the taps stay. Decap cells are left
-# out, because their metal can come too close to the routed wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every free site gets a filler and the taps stay. The placer fills beside
+# each flavor with fillers of the same flavor, so both are offered. Decap
+# cells are left out, because their metal can come too close to the
+# routed wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -16,7 +16,7 @@ set_dont_use [get_lib_cells $synth_dont_use]
 # The router stops on overflow, so detailed routing never starts on a
 # congested guide.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-global_route -congestion_report_file $reports/5_1_congestion.rpt
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # repair on routed parasitics
 estimate_parasitics -global_routing
@@ -49,9 +49,7 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # detailed route
-detailed_route -output_drc $reports/5_2_route_drc.rpt \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -verbose 1
+detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
 
 # antennas
 # The kit's technology LEF carries no antenna rules, so the check finds
