@@ -335,6 +335,17 @@ lappend leaf_nets [add_buffer clock_register_root BUFx8 $root_x \
   [um [[$register_pin getBBox] yMin]] $register_clock [$register_clock getITerms]]
 lappend trunk clock_register_root
 
+# A rib side that got no tap loses its driver.
+foreach name [lsearch -all -inline $trunk clock_rib_*] {
+  set inst [$block findInst $name]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getITerms]] == 1} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set trunk [lsearch -all -inline -not -exact $trunk $name]
+  }
+}
+
 puts [format "clock trunk: spine at y %.1f from x %.1f to %.1f, %d ribs, %d taps" \
   $spine_y $spine_west $spine_east [llength $ribs] [llength $taps]]
 

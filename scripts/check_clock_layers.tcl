@@ -20,6 +20,9 @@ read_sdc $sdc
 # Each routed segment counts its length along the wire; vias count none.
 proc layer_lengths {net} {
   set lengths {}
+  if {[$net getWire] eq "NULL"} {
+    return $lengths
+  }
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set piece [odb::dbWirePathShape]

@@ -74,11 +74,11 @@ proc is_leaf {net} {
   return 0
 }
 
-# Nets of the list that have no routed wire.
+# Nets of the list that have a load and no routed wire.
 proc unrouted {nets} {
   set count 0
   foreach net $nets {
-    if {[$net getWire] eq "NULL"} {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       incr count
     }
   }
