@@ -1,9 +1,9 @@
 # Timing ECO on the routed database: the last setup and hold misses
 #
 # It reads final.odb with sign-off's extracted parasitics where a sign-off
-# run left them (ECO_SPEF_DIR, one SPEF a corner), repairs, routes only the
-# changed nets and writes final.odb, DEF and netlist again. The GDS must be
-# streamed again afterwards.
+# run left them (ECO_SPEF_DIR, its SS.spef and FF.spef), repairs, routes
+# only the changed nets and writes final.odb, DEF and netlist again. The
+# GDS must be streamed again afterwards.
 
 source flow/setup.tcl
 if {[info exists ::env(STAGE_DIR)]} {
@@ -20,9 +20,9 @@ set block [ord::get_db_block]
 
 # parasitics
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-if {$spef_dir ne "" && [file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]} {
-  read_spef -corner slow $spef_dir/slow.spef
-  read_spef -corner fast $spef_dir/fast.spef
+if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
+  read_spef -corner slow $spef_dir/SS.spef
+  read_spef -corner fast $spef_dir/FF.spef
 } else {
   define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -30,32 +30,81 @@ if {$spef_dir ne "" && [file exists $spef_dir/slow.spef] && [file exists $spef_d
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Unchanged cells stay where they are, so only new and resized cells move.
+# What each cell and net was is kept, to find the nets to route again.
 remove_fillers
-set unchanged {}
+set before {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pin_counts {}
+foreach net [$block getNets] {
+  dict set pin_counts [$net getName] [llength [$net getITerms]]
 }
 
 # repair
 global_route -start_incremental
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 5 -max_passes 5
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_utilization $utilization_ceiling
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-foreach inst $unchanged {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+
+# Unchanged cells are locked while the placer legalizes, so only new and
+# resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The router keeps the old wires of a net whose pins changed or moved, so
+# they are taken off first.
+set changed {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed $net 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $pin_counts [$net getName]]
+      || [dict get $pin_counts [$net getName]] != [llength [$net getITerms]]} {
+    dict set changed $net 1
+  }
+}
+foreach net [dict keys $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 
 # route the changed nets
-detailed_route -output_drc $reports/7_eco_route_drc.rpt -verbose 1
+# The router can stop with DRT-1231 (a pin without access point) on a net
+# that the ECO never touched. Then every signal wire goes and the whole
+# block is routed again on the same guides.
+if {[catch {detailed_route -output_drc $reports/7_eco_route_drc.rpt -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "ECO: $message, routing every net again"
+  odb::dbBlock_destroyNetWires $block
+  detailed_route -output_drc $reports/7_eco_route_drc.rpt -verbose 1
+}
 set violations [check_antennas -report_file $reports/7_eco_antennas.txt]
 if {$violations > 0} {
   error "$violations antenna violations after the ECO"

@@ -8,7 +8,10 @@ no path is short by design, and overflow is the global placer's at its last
 iteration. Run 009 is routed: its timing is sign-off's on extracted
 parasitics (setup at SS, hold at FF), its overflow the global router's and
 its DRC count the router's. Area is the placed cell area as each stage
-reports it (run 009: after repair, before fill).
+reports it (run 009: after repair, before fill). Run 100 gathers the clock
+tree trials, with timing after the repair on placement parasitics and hold
+at either corner. Run 101 is judged like run 009, and its area is the
+final report's, fill left out.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +88,21 @@ reports it (run 009: after repair, before fill).
      - 0
      - 0
      - 16,640
+   * - 100 designed tree, trials
+     - ae2a84d
+     - clock tree and repair, global route (trials)
+     - +0.3
+     - 0.0
+     - +6.7
+     - 0
+     - not routed
+     - 17,003
+   * - 101 designed tree to GDS
+     - 453a989
+     - GDS, whole sign-off (FAIL, listed)
+     - -2.6
+     - -0.005
+     - +0.9
+     - 0
+     - 0
+     - 16,255
