@@ -11,7 +11,8 @@ its DRC count the router's. Area is the placed cell area as each stage
 reports it (run 009: after repair, before fill). Run 100 gathers the clock
 tree trials, with timing after the repair on placement parasitics and hold
 at either corner. Run 101 is judged like run 009, and its area is the
-final report's, fill left out.
+final report's, fill left out. Run 102 was judged for timing and
+routing only, and its area was not reported.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +107,12 @@ final report's, fill left out.
      - 0
      - 0
      - 16,255
+   * - 102 first ECO
+     - 453a989
+     - ECO on run 101, timing and routing sign-off
+     - -16.5
+     - -0.285
+     - +9.0
+     - 0
+     - 0
+     - not reported
