@@ -18,7 +18,7 @@ judged it, and the project's own scripts ran on the same database.
    sign-off     SIGNOFF FAIL hzc (not signed off): 24 passed; failed: slack, clocks;
                 open: ir, electrical, record
 
-The first routing attempt stopped at once on ``-bottom_routing_layer``,
+The first routing attempt stopped when detailed routing began, on ``-bottom_routing_layer``,
 which this OpenROAD refuses (DRT-0509); the layer range comes from
 ``set_routing_layers`` alone now. One rib driver on the east channel got no
 tap north of the spine and stayed in the netlist with no load. The own
