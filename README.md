@@ -11,9 +11,12 @@ block with nine SRAM macros and 16 tile lanes.
 ![routed hzc, L-shaped outline, level-0 banks along the north edge](runs/hzc_route.png)
 
 The picture is the routed and filled block of run 009 (flow at commit
-3efeff4, RTL 453a989). The block is not signed off: the first whole
-sign-off run said FAIL, and each miss stands in `signoff/pending` with its
-figure and cause.
+3efeff4, RTL 453a989); `runs/hzc_clock.png` shows the designed clock tree
+of run 101 routed. The figures below come from run 101 (designed clock
+tree to GDS, flow at commit de4b077, RTL 453a989) unless a row names
+another run. The block is not signed off: the whole sign-off run of run
+101 said FAIL, and each miss stands in `signoff/pending` with its figure
+and cause.
 
 ## Targets and results
 
@@ -22,21 +25,21 @@ figure and cause.
 | sustained test rate | at least 0.99 tile per lane per cycle | 1.0 | bench `+test=workload`, 6322df6 |
 | sustained update rate | at least 0.495 | 0.5 | bench `+test=workload`, 6322df6 |
 | alternating write enable, one block | 3 cycles a pair or fewer | 3.0 | bench `+test=review`, 6322df6 |
-| RTL line and branch coverage | 90% | 100%, 100% | sign-off coverage, run 009 |
-| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95% | sign-off mutants, run 009 |
+| RTL line and branch coverage | 90% | 100%, 100% | sign-off coverage, run 101 |
+| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95% | sign-off mutants, run 101 |
 | core clock, placed | within 45 ps of 0.909 ns at SS | WNS -36.1 ps, TNS -0.06 ns (ideal clocks) | run 007 |
-| core clock, routed | 0.909 ns at SS, hold at SS and FF | setup -29.4 ps (210 endpoints), hold -0.6 ps at FF | run 009 |
+| core clock, routed | 0.909 ns at SS, hold at SS and FF | setup -2.6 ps (3 endpoints), hold +0.9 ps at FF | run 101 |
 | instances | about 50,000 | 50,320 placed cells with taps and buffers, 9 macros | run 007 |
 | utilization over the L | 52% at RTL freeze | 52.8% at the floorplan, 55.9% placed, W = 222 um | run 007 |
-| SLVT share | at most 25% | 0% placed; not measured after repair | run 007 |
-| clock skew | 80 ps | 236 ps with the tool's tree (first pass) | run 009 |
-| port registers near the mean clock arrival | within 5% of the period | 48.0 ps against 45.5 ps | run 009 |
-| max transition | 80 ps data, 50 ps clock | 214 pins over at SS | run 009 |
-| static IR drop | 2% per rail | 2.71% VDD, 2.78% VSS | run 009 |
-| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | run 009 |
-| gate-level simulation | every run on both netlists | 24 of 24 | run 009 |
-| power, workload at 0.909 ns | (estimate, typical-only SRAM views) | 55.5 mW | run 009 |
-| M5/M6 share of clock wire above the leaves | at least 90% | not measured yet | |
+| SLVT share | at most 25% | 2.2% of cells | run 101, own check |
+| clock skew, every sink with SRAM clock pins | 80 ps | 62.7 ps SS, 46.5 ps TT, 38.3 ps FF | run 101, own check |
+| port registers near the mean clock arrival | within 5% of the period | 16.3 ps against 45.5 ps | run 101 |
+| max transition | 80 ps data, 50 ps clock | data: 151 pins over at SS (worst 104.9 ps); clock: 27.0 ps worst tree pin | run 101 |
+| static IR drop | 2% per rail | 2.99% VDD, 2.90% VSS | run 101 |
+| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | run 101 |
+| gate-level simulation | every run on both netlists | 24 of 24 | run 101 |
+| power, workload at 0.909 ns | (estimate, typical-only SRAM views) | 55.4 mW | run 101 |
+| M5/M6 share of clock wire above the leaves | at least 90% | 92.8% | run 101, own check |
 
 ## What is closed and what is open
 
@@ -58,17 +61,18 @@ Closed, with the run that shows it:
   and the floorplan check in CI (run 008).
 * A first pass to GDS that routes with no violation and passes drc, lvs,
   crossings, structure, equiv, rtl and gatesim (run 009).
+* The designed clock tree to GDS (run 101): clocks, port skew, hold,
+  routing, drc and lvs pass in sign-off, and the own layout scripts (clock
+  wire share, clock slew at every tree pin, skew, SLVT share, scan shift)
+  pass on the routed database.
 
 Open:
 
-* Sign-off: setup, hold, port skew, slew, port buffers and IR drop miss in
-  run 009 (signoff/pending). The designed clock tree (spine, ribs and taps
-  of the plan, flow/clock.tcl) is written and meets setup and hold at
-  placement estimates, but no routed run of it had finished when these
-  figures were taken; `make signoff` runs the designed flow.
-* The project's own layout scripts (clock wire share, clock slew at every
-  tree pin, skew, SLVT share, scan shift) exist with their bad cases but
-  have not run on a routed database.
+* Sign-off, run 101: setup misses by 2.6 ps on three paths, 151 data pins
+  run over 80 ps at SS, `mask_ready`, `rst_core_n` and `rst_reg_n` have no
+  input buffer, and the static drop is 3.0% against 2%
+  (signoff/pending). The ECO of run 102 cleared most slews but had to
+  route the whole block again and lost setup, so it was not taken.
 * RTL freeze is not declared, and the outline does not yet join the locked
   limits.
 * `LANES = 8` is specified but not built, so its cell count is an estimate
