@@ -485,10 +485,12 @@ Power grid
    * - M1, M2
      - followpins along the standard-cell rows
    * - M5, M6
-     - straps over the whole L. The M5 straps also cross the macros and
-       reach their M4 supply pins.
-   * - M8, M9
-     - straps, with the block's supply pins on M9
+     - straps over the whole L, M5 at a 5.4 um pitch for each net and M6
+       at 10.8 um. The M5 straps also cross the macros and reach their M4
+       supply pins, and over each macro further M5 straps run at 2.16 um.
+   * - M7, M8, M9
+     - straps at a 10.8 um pitch, with the block's supply pins on the M9
+       straps
    * - M1 to M7
      - signal routing (M8 and M9 carry power only)
 
@@ -497,11 +499,21 @@ so a vertical M5 strap over a macro reaches them anywhere. Every macro must
 be crossed by at least one VDD and one VSS strap. Over the 8.36-um level-1
 macro that means a pitch of at most about 8 um for each net.
 
-The static drop is at most 2% per rail, which is 12.6 mV of the 0.63 V
-supply at the slow corner.
-The macro power is fixed by the specification at the figures below. The
-kit's SRAM views carry no real power, so these are estimates, and the
-standard-cell power follows from the workload run's activity.
+The static drop is at most 2% per rail. Sign-off judges it at the typical
+corner (0.7 V, so 14 mV) with the workload run's activity. The macro power
+is fixed by the specification at the figures below, and sign-off adds them
+to the power that the kit's SRAM views give for the workload, about 3.1 mW
+for each macro at 0.909 ns. The grid is therefore sized for 4.3, 3.8 and
+3.5 mW per level-0, survivor and level-1 macro, about 3.5 times the
+specification's figures. Both sets are estimates, since the views are the
+kit's placeholders.
+
+Most of the drop sat in the via stacks and the M6 to M7 crossings next to
+the survivor banks, where the macro current and the SRAM clock drivers
+meet. The dense M5 straps over the macros, an M5 pitch of 5.4 um (which
+halves the followpin length to the nearest stack) and M7 to M9 at 10.8 um
+brought the worst drop of the routed block of run 101 from 2.99% to 1.55%
+(run 103).
 
 .. list-table::
    :header-rows: 1

@@ -83,13 +83,15 @@ set pin_depth 0.5
 set rail_width 0.018
 set rail_pitch 0.54
 set m5_width 0.12
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 10.8
 set m7_width 0.544
 set m8_width 1.6
 set m9_width 1.6
-set top_pitch 21.6
+set top_pitch 10.8
+set sram_m5_width 0.216
+set sram_m5_pitch 2.16
 
 # scan
 set scan_chains_core 7

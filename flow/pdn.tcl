@@ -26,9 +26,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins on M4 join the M5 straps that cross them
+# Each macro draws several milliamperes through its M4 pins, more than one
+# core strap can carry within the drop budget, so the macro grid adds dense
+# M5 straps over it.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
   -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -spacing $sram_m5_width \
+  -pitch $sram_m5_pitch -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 write_db $build_dir/2_2_pdn.odb
