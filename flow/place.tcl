@@ -7,6 +7,43 @@ load_constraints
 set_dont_use [get_lib_cells $place_dont_use]
 source flow/stitch.tcl
 
+# port buffers
+# Each port that switches gets a buffer of its own, so that the outside
+# driver and load see one known cell. Where synthesis or repair already
+# put a lone buffer at a port, that one serves. Clock ports are left to
+# the clock tree.
+set block [ord::get_db_block]
+set port_buffer BUFx4_ASAP7_75t_L
+set clock_ports {clk_core clk_reg}
+proc is_buffer {iterm} {
+  return [string match BUF* [[[$iterm getInst] getMaster] getName]]
+}
+set added 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $name in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [lsearch -all -inline -not [lmap i $iterms {expr {[$i isInputSignal] ? $i : ""}}] {}]
+    if {[llength $loads] == 1 && [is_buffer [lindex $loads 0]]} {
+      continue
+    }
+  } else {
+    set drivers [lsearch -all -inline -not [lmap i $iterms {expr {[$i isOutputSignal] ? $i : ""}}] {}]
+    if {[llength $drivers] == 1 && [is_buffer [lindex $drivers 0]]
+        && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} {
+      continue
+    }
+  }
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -buffer_name port_buffer
+  incr added
+}
+puts "port buffers added: $added"
+
 # The functional SDC holds scan_en at 0, and the resizer leaves a constant
 # net alone. We free it for the repair, so that the enable tree to every
 # flop is buffered for shift mode as well.
@@ -32,13 +69,21 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
   > $reports/3_place_electrical.txt
 
 # worst paths, one line each: slack, start, end, cells
+# With the port buffers in, get_cells -of_objects stops on some path pins
+# (an empty net in the timer's view), so such a pin counts as having no cell.
+proc cell_of {pin} {
+  if {[catch {get_cells -quiet -of_objects $pin} cell]} {
+    return {}
+  }
+  return $cell
+}
 set file [open $reports/3_place_worst_paths.txt w]
 puts $file "slack_ps start end cells"
 foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
   set pins [lreverse [[$end path] pins]]
   set first 0
   for {set i 0} {$i < [llength $pins]} {incr i} {
-    set cell [get_cells -quiet -of_objects [lindex $pins $i]]
+    set cell [cell_of [lindex $pins $i]]
     if {[string match -nocase */clk [get_full_name [lindex $pins $i]]]
         && ![string match ICG* [get_property $cell ref_name]]} {
       set first $i
@@ -49,7 +94,7 @@ foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_p
   set cells {}
   set buffers 0
   foreach pin [lrange $pins $first end] {
-    set cell [get_cells -quiet -of_objects $pin]
+    set cell [cell_of $pin]
     if {[get_property $pin direction] ne "output" || [llength $cell] == 0} {
       continue
     }
