@@ -18,7 +18,7 @@ CONSTRAINTS := scripts/tech_setup.tcl constraints/func.sdc
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF := signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan place cts tree route groute droute final gds views checks test-clock signoff early check-floorplan test-check image model xcheck check-derates ci clean FORCE
+.PHONY: all synth floorplan place cts tree route groute droute final eco gds views checks test-clock signoff early check-floorplan test-check image model xcheck check-derates ci clean FORCE
 all: place
 
 # content stamps
@@ -90,8 +90,13 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.md5
 	$(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log
 
 $(eval $(call stamp,final,$(BUILD)/5_2_route.odb $(COMMON) $(CONSTRAINTS) flow/finish.tcl,routing))
-$(BUILD)/final.odb: $(STAMPS)/final.md5
+$(BUILD)/6_final.odb: $(STAMPS)/final.md5
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_final.log
+
+# timing ECO on the routed block
+$(eval $(call stamp,eco,$(BUILD)/6_final.odb $(COMMON) $(CONSTRAINTS) flow/eco.tcl,routing))
+$(BUILD)/final.odb: $(STAMPS)/eco.md5
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/7_eco.log
 
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.sh
 	bash scripts/stream_gds.sh $(BUILD) > $(LOGS)/6_gds.log 2>&1
@@ -105,7 +110,8 @@ $(BUILD)/views/hzc_slow.lib: $(BUILD)/final.odb flow/finish.tcl
 
 cts tree: $(BUILD)/4_cts.odb
 route groute droute: $(BUILD)/5_2_route.odb
-final: $(BUILD)/final.odb
+final: $(BUILD)/6_final.odb
+eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/hzc_slow.lib $(BUILD)/final.gds
 
@@ -154,10 +160,11 @@ test-clock:
 
 # Everything from a clean checkout to GDS, then the sign-off command and
 # every own check. Any failure fails the target.
+# RECORD=--record writes the run's figures to runs/signoff.csv.
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) views
-	$(SIGNOFF) --out build/signoff_full
+	$(SIGNOFF) --out build/signoff_full $(RECORD)
 	$(MAKE) checks
 	$(MAKE) test-clock
 

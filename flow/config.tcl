@@ -119,6 +119,13 @@ set hold_margin_ps 10
 set repair_utilization 75
 
 # routing
+# Margins of the repair at global route against the extracted routed block
+# (run 101 lost up to 5 ps of setup and read slews up to 30% higher).
+set route_slew_margin 25
+set route_cap_margin 10
+set route_setup_margin 15
+set eco_slew_margin 10
+set eco_setup_margin 5
 # Repair brings SLVT cells, and the filler needs cells of each threshold.
 set fill_cells {}
 foreach flavour {L SL} {

@@ -1,16 +1,12 @@
-# Timing ECO on the routed database: the last setup and hold misses
-#
-# It reads final.odb with sign-off's extracted parasitics where a sign-off
-# run left them (ECO_SPEF_DIR, its SS.spef and FF.spef), repairs, routes
-# only the changed nets and writes final.odb, DEF and netlist again. The
-# GDS must be streamed again afterwards.
+# Timing ECO on the routed block
 
 source flow/setup.tcl
 if {[info exists ::env(STAGE_DIR)]} {
   set build_dir $::env(STAGE_DIR)
 }
 set reports $build_dir/reports
-load_stage final
+file mkdir $reports
+load_stage 6_final
 set_routing_layers -signal [join $signal_layers -]
 set ::clock_tree_built 1
 load_constraints
@@ -19,37 +15,55 @@ set_dont_use [get_lib_cells $synth_dont_use]
 set block [ord::get_db_block]
 
 # parasitics
+# Sign-off's SPEF of this database is read where ECO_SPEF_DIR names it,
+# otherwise the block is extracted here.
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
-  read_spef -corner slow $spef_dir/SS.spef
-  read_spef -corner fast $spef_dir/FF.spef
+if {$spef_dir ne ""} {
+  foreach corner {slow fast} file {SS.spef FF.spef} {
+    if {![file exists $spef_dir/$file]} {
+      error "ECO_SPEF_DIR has no $file"
+    }
+    read_spef -corner $corner $spef_dir/$file
+  }
 } else {
   define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 }
+puts "ECO: timing before"
 report_worst_slack -max -digits 1
+report_tns -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -min -digits 1
 
-# What each cell and net was is kept, to find the nets to route again.
+# cells and pins before the repair
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] \
+    [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-set pin_counts {}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
 foreach net [$block getNets] {
-  dict set pin_counts [$net getName] [llength [$net getITerms]]
+  dict set pins_before [$net getName] [net_pins $net]
 }
 
 # repair
 global_route -start_incremental
-repair_design -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin 5 -max_passes 5
+repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes 5
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_utilization $utilization_ceiling
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $utilization_ceiling
 set_case_analysis 0 [get_ports scan_en]
 
-# Unchanged cells are locked while the placer legalizes, so only new and
+# legalize new and resized cells
+# Unchanged cells are locked while the placer runs, so only new and
 # resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
@@ -65,49 +79,160 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The router keeps the old wires of a net whose pins changed or moved, so
-# they are taken off first.
+# nets whose pins changed or moved
 set changed {}
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed $net 1
+        dict set changed [$net getName] $net
       }
     }
   }
 }
 foreach net [$block getNets] {
-  if {![dict exists $pin_counts [$net getName]]
-      || [dict get $pin_counts [$net getName]] != [llength [$net getITerms]]} {
-    dict set changed $net 1
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name]
+                            || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set changed $name $net
   }
 }
-foreach net [dict keys $changed] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+puts "ECO: [dict size $changed] nets with changed pins"
+
+# kept wires that end inside a pin
+# The router cuts wires at its workers' edges, which lie on gcell lines, and
+# can leave an end inside a pin with the access point across the line. A
+# worker that then opens on the near side finds no access point in its box
+# and stops with DRT-1231, so we route such nets again as well.
+set grid_step [lindex [[$block getGCellGrid] getGridX] 1]
+set pinned_terms {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getRoutingLevel] >= 2} {
+            dict set pinned_terms [$master getName]/[$mterm getName] 1
+          }
+        }
+      }
+    }
   }
 }
-puts "ECO: [dict size $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+set cut_ends {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[dict exists $pinned_terms [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  if {$pins eq {}} {
+    continue
+  }
+  set ends {}
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend ends [$decoder getPoint]
+    }
+  }
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set access {}
+    foreach point [$iterm getPrefAccessPoints] {
+      lassign [$point getPoint] x y
+      lappend access [list [expr {$inst_x + $x}] [expr {$inst_y + $y}]]
+    }
+    foreach end $ends {
+      lassign $end x y
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      set apart [expr {$access eq {}}]
+      foreach point $access {
+        foreach end_coord [list $x $y] access_coord $point {
+          set line_below [expr {($end_coord / $grid_step) * $grid_step}]
+          set line_above [expr {(($end_coord + $grid_step - 1) / $grid_step) * $grid_step}]
+          if {($end_coord < $access_coord && $line_above < $access_coord)
+              || ($access_coord < $end_coord && $line_below > $access_coord)} {
+            set apart 1
+          }
+        }
+      }
+      if {$apart} {
+        dict set cut_ends [$net getName] $net
+      }
+    }
+  }
+}
+puts "ECO: [dict size $cut_ends] untouched nets end inside a pin away from its access point"
 
 # route the changed nets
-# The router can stop with DRT-1231 (a pin without access point) on a net
-# that the ECO never touched. Then every signal wire goes and the whole
-# block is routed again on the same guides.
-if {[catch {detailed_route -output_drc $reports/7_eco_route_drc.rpt -verbose 1} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
+set reroute [dict merge $changed $cut_ends]
+if {[dict size $changed] > 0} {
+  foreach net [dict values $reroute] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  puts "ECO: $message, routing every net again"
-  odb::dbBlock_destroyNetWires $block
-  detailed_route -output_drc $reports/7_eco_route_drc.rpt -verbose 1
-}
-set violations [check_antennas -report_file $reports/7_eco_antennas.txt]
-if {$violations > 0} {
-  error "$violations antenna violations after the ECO"
+  puts "ECO: [dict size $reroute] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+
+  # A DRT-1231 that still comes is met by routing the named cell's nets
+  # again, a few rounds at most. The router keeps its design between calls,
+  # so a round after an error starts from what the failed one left.
+  set route_seconds 0
+  set round 1
+  while {1} {
+    set route_log $reports/7_eco_route_$round.log
+    set start [clock seconds]
+    set route [list detailed_route -output_drc $reports/7_eco_route_drc.rpt -verbose 1]
+    set failed [catch {tee -file $route_log $route} message]
+    incr route_seconds [expr {[clock seconds] - $start}]
+    if {!$failed} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $round == 3} {
+      error "ECO: detailed route round $round stopped with $message"
+    }
+    set stream [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    foreach {line pin} $pins {
+      set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+      puts "ECO: no access point on $pin, its cell's nets are routed again"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          dict set reroute [$net getName] $net
+        }
+      }
+    }
+    incr round
+  }
+  set stream [open $reports/7_eco_route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  puts "ECO: $round route rounds, [dict size $reroute] nets, $route_seconds s, $violations violations"
+  if {$violations > 0} {
+    error "ECO: $violations routing violations left, see $reports/7_eco_route_drc.rpt"
+  }
+  set antenna_violations [check_antennas -report_file $reports/7_eco_antennas.txt]
+  if {$antenna_violations > 0} {
+    error "ECO: $antenna_violations antenna violations"
+  }
+} else {
+  puts "ECO: nothing to route"
 }
 
 # fill and write
@@ -117,9 +242,13 @@ check_placement -verbose
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
+write_abstract_lef -bloat_occupied_layers $build_dir/hzc.lef
+
+# parasitics and final timing
 define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+puts "ECO: timing after"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,4 +1,4 @@
-# Fill, final database and hand-off views
+# Fill, routed database and hand-off views
 #
 # With VIEW_CORNER set (slow, fast or typical) it writes that corner's
 # timing model alone, in a session with only that corner's Liberty, since
@@ -54,23 +54,15 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement -verbose
 
-# final database
-# The database and DEF are written before extraction, which drops the
-# router's patches.
+# routed database before the ECO
 write_db $build_dir/6_final.odb
-file copy -force $build_dir/6_final.odb $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-write_abstract_lef -bloat_occupied_layers $build_dir/hzc.lef
 
-# parasitics and final timing
+# parasitics and timing before the ECO
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-write_sdc $build_dir/final.sdc
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout capacitance slew} -digits 1 > $reports/6_final_setup.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/6_final_hold.txt

@@ -22,13 +22,17 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design -max_wire_length $max_wire_length
+# Extracted parasitics of the routed block read slews up to a third over
+# these estimates (run 101: 151 pins over the limit after routing, none
+# here), so the repair keeps a margin.
+repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin \
+  -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 10
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_utilization $utilization_ceiling
 set_case_analysis 0 [get_ports scan_en]
