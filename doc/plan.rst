@@ -605,6 +605,25 @@ In ``shift`` both clocks run at 10 ns. The scan ports get half the period:
      -
      - 0 to 5.0
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 453a989 (``rtl/`` and ``design.json``). From
+here on an RTL change needs a reason from a report, a review finding or a
+failing test, and its run record names that reason.
+
+After scan insertion the block holds 6,008 um\ :sup:`2` of standard cells
+(40,664 cells), 131 um\ :sup:`2` of tap cells (4,486) and the macros'
+8,778 um\ :sup:`2`, 14,917 um\ :sup:`2` in all (run 105). With the flow's
+core margin of 2.16 um the L's core is
+(W - 4.32) x (0.75W - 4.32) - 0.15W\ :sup:`2`, which is 27,876 um\ :sup:`2`
+at W = 222 um once the rows are snapped, so the fill is 53.5% there. A fill
+of 52% takes 28,690 um\ :sup:`2` of core, which gives W = 225.0 um
+(168.75 um tall). The long arm is then 0.6W = 135.0 um wide, so it holds the
+four banks, the two lane channels and an input strip of about 28 um, and
+both rules of the Floorplan section agree on W = 225 um. The layouts of
+this document's runs still use W = 222 um.
+
 Sizes and margins
 -----------------
 

@@ -69,13 +69,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
   > $reports/3_place_electrical.txt
 
 # worst paths, one line each: slack, start, end, cells
-# With the port buffers in, get_cells -of_objects stops on some path pins
-# (an empty net in the timer's view), so such a pin counts as having no cell.
+# get_cells -of_objects takes a top-level port's pin for a net of the same
+# name, which no longer exists once the port has its own buffer.
 proc cell_of {pin} {
-  if {[catch {get_cells -quiet -of_objects $pin} cell]} {
+  if {[get_property $pin is_port]} {
     return {}
   }
-  return $cell
+  return [get_cells -quiet -of_objects $pin]
 }
 set file [open $reports/3_place_worst_paths.txt w]
 puts $file "slack_ps start end cells"
