@@ -16,18 +16,15 @@ set block [ord::get_db_block]
 
 # parasitics
 # Sign-off's SPEF of this database is read where ECO_SPEF_DIR names it,
-# otherwise the block is extracted here.
+# otherwise the fill stage's own extraction. Extracting here would drop
+# the router's patches from the database that this stage writes.
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-if {$spef_dir ne ""} {
-  foreach corner {slow fast} file {SS.spef FF.spef} {
-    if {![file exists $spef_dir/$file]} {
-      error "ECO_SPEF_DIR has no $file"
-    }
-    read_spef -corner $corner $spef_dir/$file
+foreach corner {slow fast} file {SS.spef FF.spef} {
+  set spef [expr {$spef_dir ne "" ? "$spef_dir/$file" : "$build_dir/6_final.spef"}]
+  if {![file exists $spef]} {
+    error "ECO: no parasitics in $spef"
   }
-} else {
-  define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_spef -corner $corner $spef
 }
 puts "ECO: timing before"
 report_worst_slack -max -digits 1
@@ -245,9 +242,7 @@ write_verilog $build_dir/final.v
 write_abstract_lef -bloat_occupied_layers $build_dir/hzc.lef
 
 # parasitics and final timing
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+extract_block $build_dir/final.spef
 puts "ECO: timing after"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -61,8 +61,7 @@ write_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_block $build_dir/6_final.spef
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout capacitance slew} -digits 1 > $reports/6_final_setup.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/6_final_hold.txt
