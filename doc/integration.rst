@@ -4,9 +4,11 @@ Integration of hzc
 ``hzc`` is one hardened, flat block, and the raster engine carries one
 instance. It is an L whose bounding box is W wide and 0.75W tall. The
 northeast notch, 0.4W by 0.375W, belongs to the raster setup unit and holds
-no shapes on any layer of the block, so the setup unit drops into it. W is
-222 um (166.5 um tall) until RTL freeze and is then fixed from the
-synthesized area, as the plan's Floorplan section derives.
+no shapes on any layer of the block, so the setup unit drops into it. The
+layouts so far use W = 222 um (166.5 um tall). At RTL freeze the
+scan-inserted area gives W = 225 um for the 52% fill of the plan's Floorplan
+section (RTL freeze section of the plan), and the outline is then fixed at
+that width.
 
 The pins face their neighbours:
 
@@ -113,19 +115,27 @@ layout gives each chain's length and parity.
 Power
 -----
 
-The static drop inside the block is held to 2% per rail, measured from its
-M9 pins. The raster engine's grid drop adds to it and must fit in the
-chip's own share. The macro power is 8.0 mW in all (1.2 mW for each level-0
-macro, 0.7 mW for each survivor macro and 0.4 mW for the level-1 macro).
-These are the specification's figures, because the kit's SRAM views carry
-no real power, so they are estimates. The standard-cell power will come
-from the testbench's workload activity and has not been computed yet.
+The block's supply pins are its M9 straps, 1.6 um wide at a 10.8 um pitch
+for each net, running north to south over the L. The raster engine's grid
+should join every one of them. The static drop inside the block is held to
+2% per rail, measured from those pins. The raster engine's grid drop adds
+to it and must fit in the chip's own share.
+
+The macro power that the drop is judged with is the kit's SRAM views'
+power for the workload (about 3.1 mW a macro) plus the specification's
+figures (1.2 mW for each level-0 macro, 0.7 mW for each survivor macro and
+0.4 mW for the level-1 macro). Both are estimates, because the views are
+placeholders. The standard-cell power comes from the testbench's workload
+activity at 0.909 ns, and the run records give the total.
 
 Hand-off views
 --------------
 
-The Makefile will build these views from a clean checkout. None of them is
-built yet.
+``make views`` builds these views under ``build/hzc`` from a clean
+checkout: ``final.gds``, ``hzc.lef``, ``views/hzc_slow.lib``,
+``views/hzc_typical.lib``, ``views/hzc_fast.lib``, ``final.v`` and
+``final.spef``. Each Liberty view is written in a session that loads only
+its own corner.
 
 .. list-table::
    :header-rows: 1
