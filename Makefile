@@ -18,7 +18,7 @@ CONSTRAINTS := scripts/tech_setup.tcl constraints/func.sdc
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF := signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan place cts tree route groute droute final eco gds views checks test-clock signoff early check-floorplan test-check image model xcheck check-derates ci clean FORCE
+.PHONY: all synth floorplan place cts tree route groute droute final eco gds views checks test-clock signoff early check-floorplan test-check image image-route model xcheck check-derates ci clean FORCE
 all: place
 
 # content stamps
@@ -127,6 +127,9 @@ test-check:
 
 image: $(BUILD)/3_place.odb
 	klayout -zz -rd def_file=$(BUILD)/3_place.def -rd png=runs/hzc_place.png -r scripts/layout_image.py
+
+image-route: $(BUILD)/final.gds
+	klayout -zz -rd def_file=$(BUILD)/final.def -rd png=runs/hzc_route.png -rd wires=1 -r scripts/layout_image.py
 
 model:
 	command -v rumur > /dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; }

@@ -1,5 +1,5 @@
-# Placement picture from a DEF, for klayout -zz
-#   klayout -zz -rd def_file=X.def -rd png=Y.png -r scripts/layout_image.py
+# Placement or routing picture from a DEF, for klayout -zz
+#   klayout -zz -rd def_file=X.def -rd png=Y.png [-rd wires=1] -r scripts/layout_image.py
 
 import os
 import pya
@@ -34,6 +34,15 @@ shown = {
     "M5.PIN": ("#d00000", 0),
     "M9": ("#4060ff", 9),
 }
+# with wires=1 the signal layers are drawn too, thin and light
+if globals().get("wires", "0") == "1":
+    # Fill covers the core, so cell outlines stay out of this picture.
+    for name in ("OUTLINE", "M4.PIN"):
+        shown.pop(name)
+    shown["M9"] = ("#4060ff", 1)
+    for name, color in (("M2", "#c8d8c0"), ("M3", "#d8c8c0"), ("M4", "#c0c8d8"),
+                        ("M5", "#e0b0b0"), ("M6", "#b0b0e0"), ("M7", "#c0e0e0")):
+        shown.setdefault(name, (color, 1))
 for layer in view.each_layer():
     name = layer.source.split()[0]
     layer.visible = name in shown
