@@ -12,7 +12,9 @@ reports it (run 009: after repair, before fill). Run 100 gathers the clock
 tree trials, with timing after the repair on placement parasitics and hold
 at either corner. Run 101 is judged like run 009, and its area is the
 final report's, fill left out. Run 102 was judged for timing and
-routing only, and its area was not reported.
+routing only, and its area was not reported. Run 103 judged only the
+static drop. Run 104 gives the ECO session's own figures after extraction.
+Runs 105 and 106 are judged like run 101, with sign-off's cell area.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +118,39 @@ routing only, and its area was not reported.
      - 0
      - 0
      - not reported
+   * - 103 power grid trials
+     - 453a989
+     - grid rebuilt on run 101, sign-off ir only
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - 104 incremental ECO
+     - 453a989
+     - ECO on run 101 (in-session extraction)
+     - +5.3
+     - 0.000
+     - +10.0
+     - 0
+     - 0
+     - not reported
+   * - 105 new grid to GDS
+     - 453a989
+     - GDS, whole sign-off (FAIL on stale pending rows only)
+     - +8.3
+     - 0.000
+     - +9.7
+     - 0
+     - 0
+     - 7,550
+   * - 106 clean checkout
+     - 453a989
+     - ``make signoff``, then sign-off again: PASS
+     - +8.3
+     - 0.000
+     - +9.7
+     - 0
+     - 0
+     - 7,550
