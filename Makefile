@@ -8,7 +8,7 @@ DESIGN := hzc
 BUILD := build/$(DESIGN)
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
-THREADS ?= 6
+THREADS ?= 8
 export THREADS
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

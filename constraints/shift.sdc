@@ -10,12 +10,15 @@ create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 27 [get_clocks clk_reg]
 set_clock_uncertainty -hold 8 [get_clocks clk_reg]
 
-# scan on
-# scan_en is high for the whole of shift, which also opens every clock
-# gate. Capture has no mode of its own, so the paths from scan_en are timed
-# in neither mode, and the test controller must let it settle for a whole
-# shift period before the next clock edge.
-set_case_analysis 1 [get_ports scan_en]
+# scan enable
+# scan_en is timed here, not held by case analysis: its buffer tree reaches
+# the SE pin of every scan flop and the test enable of every clock gate, and
+# the shift-to-capture change of the enable crosses that tree within one
+# shift period. It gets the scan ports' budget (40% of the 10 ns period on
+# each side, from the mean register clock arrival), against both clocks,
+# since it reaches the flops of both. The timer then checks its setup, hold
+# and transition at every sink. With the enable free, the functional D
+# paths are timed as well, at the shift period.
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -85,6 +88,10 @@ set_input_delay {*}$reg_clock -max 4000 [get_ports {scan_in[7]}]
 set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$reg_clock -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$core_clock -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$reg_clock -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_clock -min 0 -add_delay [get_ports scan_en]
 
 # core reset pin
 # rst_core_n is asynchronous and feeds only the first stage of the core

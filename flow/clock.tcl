@@ -465,10 +465,10 @@ detailed_placement
 # Hold is repaired with scan_en free, so that the chain paths from QN to
 # the next SI are held too. Every SRAM input needs 50 ps of hold, so the
 # channels beside the pin edges take the most buffers.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -max_utilization $utilization_ceiling
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 detailed_placement
 check_placement -verbose
 global_connect

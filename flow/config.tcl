@@ -5,7 +5,7 @@ set design hzc
 set build_dir build/hzc
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
-set threads 6
+set threads 8
 if {[info exists ::env(THREADS)]} {
   set threads $::env(THREADS)
 }
@@ -59,7 +59,7 @@ set synth_buffer {BUFx2_ASAP7_75t_L A Y}
 
 # floorplan
 # The L is a W x 0.75W box less a northeast notch of 0.4W by 0.375W.
-set die_width 222.0
+set die_width 225.0
 set die_height [expr {0.75 * $die_width}]
 set notch_width [expr {0.4 * $die_width}]
 set notch_height [expr {0.375 * $die_width}]
@@ -71,7 +71,7 @@ set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set utilization_target 52.0
-set utilization_tolerance 3.0
+set utilization_tolerance 0.5
 set utilization_ceiling 70.0
 
 # pins

@@ -55,9 +55,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 5
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $utilization_ceiling
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 
 # legalize new and resized cells
 # Unchanged cells are locked while the placer runs, so only new and

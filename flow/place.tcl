@@ -44,13 +44,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers added: $added"
 
-# The functional SDC holds scan_en at 0, and the resizer leaves a constant
-# net alone. We free it for the repair, so that the enable tree to every
-# flop is buffered for shift mode as well.
-unset_case_analysis [get_ports scan_en]
+# scan_en is freed for the repair (free_scan_enable in flow/setup.tcl).
+free_scan_enable
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 global_connect
 detailed_placement
 check_placement -verbose

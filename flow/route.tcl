@@ -33,9 +33,9 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_de
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 10
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_timing -hold -hold_margin 10 -max_utilization $utilization_ceiling
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt

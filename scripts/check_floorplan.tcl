@@ -153,7 +153,7 @@ set starting [expr {100.0 * ($used - $repair) / $core_area}]
 set placed [expr {100.0 * $used / $core_area}]
 verdict utilization [expr {abs($starting - $utilization_target) <= $utilization_tolerance
   && $placed <= $utilization_ceiling}] \
-  [format "%.1f%% at the start (target %.0f +- %.0f), %.1f%% placed (at most %.0f), of %.0f um2" \
+  [format "%.1f%% at the start (target %.1f +- %.1f), %.1f%% placed (at most %.0f), of %.0f um2" \
     $starting $utilization_target $utilization_tolerance $placed $utilization_ceiling $core_area]
 set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
 verdict slvt [expr {$share <= 25.0}] [format "%d of %d cells SLVT (%.1f%%)" $slvt $cells $share]

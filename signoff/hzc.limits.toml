@@ -79,3 +79,11 @@ min = 0.99
 [[goal]]
 figure = "bench_update_rate"
 min = 0.495
+
+# outline at RTL freeze: the L's bounding box, W x 0.75W with W = 225 um,
+# which fills the L's core to 52% with the scan-inserted cells, taps and
+# macros; the band allows W within about 0.5 um of that
+[[goal]]
+figure = "die_area_um2"
+min = 37780
+max = 38160

@@ -55,9 +55,10 @@ output_ns = [0.0, 1.6]
 # scan ports in shift
 # The outside gets 40% of the 10 ns shift period on each side, for the
 # chip's scan routing from the test controller and the clock skew between
-# blocks. The block keeps 6 ns for its pin to flop paths.
+# blocks. The block keeps 6 ns for its pin to flop paths. scan_en is timed
+# in shift with the same budget, against both clocks.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
