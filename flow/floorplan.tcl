@@ -45,10 +45,11 @@ proc macro_size {master} {
 # level-0 banks
 # One row under the north edge, from the west edge: MY, R0, MY, R0. Each
 # pair faces across a channel that holds its lanes, and the middle two
-# banks meet back to back.
+# banks meet back to back. place_macro puts a macro's y on a 48 nm grid,
+# so we round down to stay inside the core.
 lassign [macro_size fakeram_256x128] bank_width bank_height
 set banks [instances_of fakeram_256x128]
-set y [expr {$core_north - $bank_height}]
+set y [snap_down [expr {$core_north - $bank_height}] 0.048]
 set second_pair [expr {$core_west + 2 * $bank_width + $channel_width}]
 set positions [list $core_west [expr {$core_west + $bank_width + $channel_width}] \
   $second_pair [expr {$second_pair + $bank_width + $channel_width}]]
@@ -59,8 +60,6 @@ set strip_west [expr {[lindex $positions end] + $bank_width}]
 
 # level-1 macro
 # Under the notch at the inner corner, pins west toward the bank row.
-# place_macro puts a macro's y on a 48 nm grid, so we round down to stay
-# inside the core.
 lassign [macro_size fakeram7_256x32] level1_width level1_height
 foreach level1 [instances_of fakeram7_256x32] {
   set y [snap_down [expr {$core_notch_y - $level1_height}] 0.048]
