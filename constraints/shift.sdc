@@ -25,25 +25,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 
-# variation and aging
-# Late cell delays carry 6% end-of-life aging on top of 5% OCV. Early
-# delays get no aging credit, so hold is checked against fresh cells.
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -cell_delay [expr {1.05 * 1.06}]
-set_timing_derate -late -net_delay 1.05
-
-# typical-only SRAM views
-# The kit gives these macros a typical view only, so their delays get 10%
-# each way in place of 5%, with the same aging on the late side.
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
-  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
-  set_timing_derate -late -cell_delay [expr {1.10 * 1.06}] [get_lib_cells */$macro]
-}
-
-# transition limits
-set_max_transition 80 [current_design]
-set_max_transition -clock_path 50 [all_clocks]
+# variation, aging and transition limits
+# scripts/tech_setup.tcl derives them from the installed kit (make tech).
+# The file is found beside this one, wherever the SDC is read from.
+source [file join [file dirname [info script]] tech.sdc]
 
 # port budgets from the mean register clock arrival
 # The functional ports keep their functional budgets, which the shift

@@ -155,10 +155,12 @@ its own corner.
    * - SPEF
      - extracted parasitics of the routed block
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
+     - the block's constraints for ``func`` and ``shift``, which read
+       ``tech.sdc`` from their own folder
    * - set-up script
-     - derives the tightened technology set-up from the installed kit
-       (aging derate, transition limits, clock layer rule)
+     - ``scripts/tech_setup.tcl``, which derives the tightened technology
+       set-up from the installed kit (aging derate, transition limits,
+       clock layer rule) and writes ``tech.sdc``
 
 The timing models use the kit's only slow and fast corners. The automotive
 grade of the block rests on the 6% aging derate and the tighter limits

@@ -6,6 +6,7 @@
 
 if {[info exists ::env(VIEW_CORNER)]} {
   source flow/config.tcl
+  set tech_flow $build_dir/tech/tech_flow.tcl
   if {[info exists ::env(STAGE_DIR)]} {
     set build_dir $::env(STAGE_DIR)
   }
@@ -27,7 +28,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   read_db $build_dir/final.odb
   read_spef $build_dir/final.spef
   set ::clock_tree_built 1
-  source scripts/tech_setup.tcl
+  source $tech_flow
   read_sdc constraints/func.sdc
   set_propagated_clock [all_clocks]
   # The ports' own drivers stay out, or every arc carries the clock

@@ -2,6 +2,7 @@
 
 source flow/config.tcl
 set_thread_count $threads
+set tech_flow $build_dir/tech/tech_flow.tcl
 
 # physical views
 read_lef $tech_lef
@@ -25,7 +26,7 @@ proc load_stage {name} {
 }
 
 proc load_constraints {} {
-  source scripts/tech_setup.tcl
+  source $::tech_flow
   read_sdc constraints/func.sdc
 }
 
