@@ -14,11 +14,12 @@ export THREADS
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES := $(RTL)
 COMMON := flow/setup.tcl
-CONSTRAINTS := scripts/tech_setup.tcl constraints/func.sdc
+TECH := $(BUILD)/tech
+CONSTRAINTS := $(TECH)/tech_flow.tcl $(TECH)/tech.sdc constraints/tech.sdc constraints/func.sdc
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF := signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan place cts tree route groute droute final eco gds views checks test-clock signoff early check-floorplan test-check image image-route model xcheck check-derates ci clean FORCE
+.PHONY: all tech test-tech synth floorplan place cts tree route groute droute final eco gds views checks test-clock signoff early check-floorplan test-check image image-route model xcheck check-derates ci clean FORCE
 all: place
 
 # content stamps
@@ -34,6 +35,23 @@ $(STAMPS)/$(1).md5: $(2) flow/config.tcl FORCE
 	  flow/config.tcl; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
+
+# technology set-up
+# Derived from the installed kit on every run. The stamps below hold its
+# content, so an unchanged result reruns no stage. Sign-off and the mode
+# SDCs read the committed constraints/tech.sdc, which must equal it.
+$(TECH)/tech.sdc $(TECH)/tech_flow.tcl &: FORCE
+	@mkdir -p $(LOGS)
+	$(OPENROAD) scripts/tech_setup.tcl > $(LOGS)/tech.log
+	@diff constraints/tech.sdc $(TECH)/tech.sdc || { \
+	  echo "constraints/tech.sdc differs from the set-up derived from the installed kit, $(TECH)/tech.sdc (diff above)."; \
+	  echo "If the change is meant, copy the derived file over it and commit it."; \
+	  exit 1; }
+
+# Kept on a failed compare, for the copy above.
+.PRECIOUS: $(TECH)/tech.sdc $(TECH)/tech_flow.tcl
+
+tech: $(TECH)/tech.sdc $(TECH)/tech_flow.tcl
 
 # synthesis
 $(eval $(call stamp,synth,design.json $(RTL) flow/synth.tcl,synthesis))
@@ -157,19 +175,30 @@ checks: $(BUILD)/final.gds
 	done 2>&1 | tee $(LOGS)/check_clock.log
 	scripts/scan_shift/run.sh $(BUILD)/final.odb $(BUILD)/reports/scan_chains.txt $(BUILD)/scan_shift
 
+test-tech:
+	bash tests/check_tech.sh
+
 test-clock:
 	bash tests/check_clock.sh
 	bash tests/check_scan_shift.sh
 
 # Everything from a clean checkout to GDS, then the sign-off command and
-# every own check. Any failure fails the target.
-# RECORD=--record writes the run's figures to runs/signoff.csv.
+# every own check, in one invocation. Each runs even when an earlier one
+# failed, and the target fails unless sign-off says SIGNOFF PASS and every
+# own check passes. RECORD=--record writes the run's figures to
+# runs/signoff.csv.
+OWN_CHECKS := check-floorplan test-check checks test-clock check-derates test-tech xcheck
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) views
-	$(SIGNOFF) --out build/signoff_full $(RECORD)
-	$(MAKE) checks
-	$(MAKE) test-clock
+	@failed=""; \
+	$(SIGNOFF) --out build/signoff_full $(RECORD) 2>&1 | tee $(LOGS)/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || failed="$$failed sign-off"; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) $$target 2>&1 | tee $(LOGS)/make_$$target.log || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS and every own check passed ($(OWN_CHECKS))"
 
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -179,6 +208,7 @@ ci:
 	$(MAKE) test-check
 	$(MAKE) xcheck
 	$(MAKE) check-derates
+	$(MAKE) test-tech
 
 clean:
 	rm -rf $(BUILD)
