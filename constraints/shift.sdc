@@ -15,10 +15,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk_reg]
 # the SE pin of every scan flop and the test enable of every clock gate, and
 # the shift-to-capture change of the enable crosses that tree within one
 # shift period. It gets the scan ports' budget (40% of the 10 ns period on
-# each side, from the mean register clock arrival), against both clocks,
-# since it reaches the flops of both. The timer then checks its setup, hold
-# and transition at every sink. With the enable free, the functional D
-# paths are timed as well, at the shift period.
+# each side) from the mean clk_core arrival. Against clk_reg it would fall
+# under the clk_reg to clk_core bound below, which is for functional
+# crossings. Both shift clocks come from the tester in phase, so its paths
+# into clk_reg flops are timed as paths of one clock. The timer then checks
+# its setup, hold and transition at every sink. With the enable free, the
+# functional D paths are timed as well, at the shift period.
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -75,8 +77,6 @@ set_output_delay {*}$reg_clock -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[7]}]
 set_input_delay {*}$core_clock -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-set_input_delay {*}$reg_clock -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$reg_clock -min 0 -add_delay [get_ports scan_en]
 
 # core reset pin
 # rst_core_n is asynchronous and feeds only the first stage of the core

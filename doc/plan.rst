@@ -578,7 +578,9 @@ the two queues being most of them. That makes about 1,070 flops a core
 chain, which shifts in about 10.7 us at 100 MHz. Chain 7 holds about 120.
 These counts are estimates until scan insertion gives the chain table.
 
-In ``shift`` both clocks run at 10 ns. The scan ports get half the period:
+In ``shift`` both clocks run at 10 ns. The scan ports get 40% of the
+period on each side, from the mean register clock arrival, which leaves the
+block 6 ns for its pin to flop paths:
 
 .. list-table::
    :header-rows: 1
@@ -590,20 +592,31 @@ In ``shift`` both clocks run at 10 ns. The scan ports get half the period:
      - output delay (ns)
    * - ``scan_en``, ``scan_in[6:0]``
      - ``clk_core``
-     - 0 to 5.0
+     - 0 to 4.0
      -
    * - ``scan_in[7]``
      - ``clk_reg``
-     - 0 to 5.0
+     - 0 to 4.0
      -
    * - ``scan_out[6:0]``
      - ``clk_core``
      -
-     - 0 to 5.0
+     - 0 to 4.0
    * - ``scan_out[7]``
      - ``clk_reg``
      -
-     - 0 to 5.0
+     - 0 to 4.0
+
+``scan_en`` is timed in ``shift`` and not held there by case analysis. Its
+buffer tree reaches the SE pin of every scan flop and the test enable of
+every clock gate, and the change from shift to capture has to cross that
+tree within one shift period. With the enable free, the timer checks setup,
+hold and transition at every sink, and it times the functional D paths at
+the shift period as well. The enable is timed from ``clk_core`` only, and
+its paths into ``clk_reg`` flops are timed as paths of one clock, since
+both shift clocks come from the tester in phase. In ``func`` the enable stays at 0. The flow frees
+it during every repair and gives it the early budget of 0 ns, so hold
+repair sees the enable paths too.
 
 RTL freeze
 ----------

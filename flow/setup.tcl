@@ -34,13 +34,12 @@ proc load_constraints {} {
 # The functional SDC holds scan_en at 0, and the resizer leaves a constant
 # net alone. Repair frees it, so that the enable tree to every scan flop
 # and clock gate is buffered, and gives it the shift mode's early budget
-# (0 ps from the mean register clock arrival of each clock), so that hold
-# repair sees the enable paths that shift mode times. Its late budget is
-# the shift mode's 4 ns, far from binding, and is left out here.
+# (0 ps from the mean clk_core arrival), so that hold repair sees the
+# enable paths that shift mode times. The late budget of 4 ns against the
+# 10 ns shift clock is far from binding and is left out here.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival clk_reg] -min 0 -add_delay [get_ports scan_en]
 }
 
 proc hold_scan_enable {} {

@@ -56,7 +56,7 @@ output_ns = [0.0, 1.6]
 # The outside gets 40% of the 10 ns shift period on each side, for the
 # chip's scan routing from the test controller and the clock skew between
 # blocks. The block keeps 6 ns for its pin to flop paths. scan_en is timed
-# in shift with the same budget, against both clocks.
+# in shift with the same budget, from the mean clk_core arrival.
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["shift"]
