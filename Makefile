@@ -138,7 +138,7 @@ early: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $< --out build/signoff/$(DESIGN).early
 
 check-floorplan: $(BUILD)/3_place.odb
-	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl | tee $(LOGS)/check_floorplan.log
+	CHECK_DB=$< START_DB=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(LOGS)/check_floorplan.log
 
 test-check:
 	bash tests/check_floorplan.sh

@@ -1,6 +1,7 @@
 # Floorplan and scan check of a placed hzc database
 #
-# Usage: CHECK_DB=build/hzc/3_place.odb openroad -exit scripts/check_floorplan.tcl
+# Usage: CHECK_DB=build/hzc/3_place.odb [START_DB=build/hzc/2_floorplan.odb]
+#   openroad -exit scripts/check_floorplan.tcl
 # A DEF is read with the flow's LEFs. The exit status is 1 when a check fails.
 
 source flow/config.tcl
@@ -124,22 +125,42 @@ verdict notch [expr {[llength $intruders] == 0}] \
   "[llength $intruders] objects in the notch [lrange [lsort -unique $intruders] 0 4]"
 
 # utilization over the L
-# The starting figure leaves out what timing repair added since the
-# floorplan, the placed figure counts every instance.
+# The starting figure counts the scan-inserted netlist, taps and macros of
+# START_DB (the database after scan insertion), or of CHECK_DB when none is
+# given. Timing repair resizes cells as well as adding them, so it cannot
+# be subtracted from a placed database. The placed figure counts every
+# instance of CHECK_DB.
 set core_points [points_of [$block getCoreAreaPolygon]]
 set core_area [polygon_area $core_points]
-set used 0.0
-set repair 0.0
+
+proc instance_area {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+set used [instance_area $block]
+set start_block $block
+if {[info exists ::env(START_DB)]} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(START_DB)
+  set start_block [[$start_db getChip] getBlock]
+}
+set starting [expr {100.0 * [instance_area $start_block] / $core_area}]
+set placed [expr {100.0 * $used / $core_area}]
+verdict utilization [expr {abs($starting - $utilization_target) <= $utilization_tolerance
+  && $placed <= $utilization_ceiling}] \
+  [format "%.1f%% at the start (target %.1f +- %.1f), %.1f%% placed (at most %.0f), of %.0f um2" \
+    $starting $utilization_target $utilization_tolerance $placed $utilization_ceiling $core_area]
+
 set macros {}
 set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  set used [expr {$used + $area}]
-  if {[$inst getSourceType] eq "TIMING"} {
-    set repair [expr {$repair + $area}]
-  }
   if {[$master isBlock]} {
     lappend macros $inst
   } else {
@@ -149,12 +170,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set starting [expr {100.0 * ($used - $repair) / $core_area}]
-set placed [expr {100.0 * $used / $core_area}]
-verdict utilization [expr {abs($starting - $utilization_target) <= $utilization_tolerance
-  && $placed <= $utilization_ceiling}] \
-  [format "%.1f%% at the start (target %.1f +- %.1f), %.1f%% placed (at most %.0f), of %.0f um2" \
-    $starting $utilization_target $utilization_tolerance $placed $utilization_ceiling $core_area]
 set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
 verdict slvt [expr {$share <= 25.0}] [format "%d of %d cells SLVT (%.1f%%)" $slvt $cells $share]
 

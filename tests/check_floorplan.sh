@@ -13,7 +13,7 @@ if CHECK_DB=tests/cases/floorplan_bad/bad.def openroad -no_init -no_splash -exit
 fi
 
 missed=""
-for item in outline notch orientation macros keepout pin_sides scan; do
+for item in outline notch utilization orientation macros keepout pin_sides scan; do
   grep -q "^$item *FAIL" "$log" || missed="$missed $item"
 done
 if [ -n "$missed" ]; then
