@@ -19,7 +19,7 @@ CONSTRAINTS := $(TECH)/tech_flow.tcl $(TECH)/tech.sdc constraints/tech.sdc const
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF := signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
-.PHONY: all tech test-tech synth floorplan place cts tree route groute droute final eco gds views checks test-clock signoff early check-floorplan test-check image image-route model xcheck check-derates ci clean FORCE
+.PHONY: all tech test-tech test-whitebox synth floorplan place cts tree route groute droute final eco gds views checks test-clock signoff early check-floorplan test-check image image-route model xcheck check-derates ci clean FORCE
 all: place
 
 # content stamps
@@ -178,6 +178,9 @@ checks: $(BUILD)/final.gds
 test-tech:
 	bash tests/check_tech.sh
 
+test-whitebox:
+	bash tests/whitebox/run.sh
+
 test-clock:
 	bash tests/check_clock.sh
 	bash tests/check_scan_shift.sh
@@ -187,7 +190,7 @@ test-clock:
 # failed, and the target fails unless sign-off says SIGNOFF PASS and every
 # own check passes. RECORD=--record writes the run's figures to
 # runs/signoff.csv.
-OWN_CHECKS := check-floorplan test-check checks test-clock check-derates test-tech xcheck
+OWN_CHECKS := check-floorplan test-check checks test-clock check-derates test-tech xcheck test-whitebox
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) views
@@ -209,6 +212,7 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) check-derates
 	$(MAKE) test-tech
+	$(MAKE) test-whitebox
 
 clean:
 	rm -rf $(BUILD)

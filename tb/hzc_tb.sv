@@ -306,6 +306,75 @@ module hzc_tb;
     $finish;
   end
 
+  // Draws held by the scoreboard, counted at the ports. A word taken in
+  // cycle n opens its draw in cycle n + 2, and a draw closes after the cycle
+  // in which the mask of its last primitive reaches the pin, which is also
+  // the cycle in which that primitive leaves the pipeline. The youngest draw
+  // stays held until the next one opens. So the count is exact only while
+  // every mask comes from a first test and mask_ready is high.
+  typedef struct {
+    longint opened;
+    longint answered;
+    int unanswered;
+  } draw_t;
+
+  draw_t draws [$];
+  bit draw_watch = 0;
+  bit draw_known = 0;
+  bit [3:0] youngest_state = 0;
+  bit hold_due = 0;
+  int draw_peak = 0;
+  longint draw_peak_cycle = 0;
+
+  function automatic void start_draw_watch();
+    draws.delete();
+    if (draw_known)
+      draws.push_back('{core_cycle, core_cycle, 0});
+    draw_peak = 0;
+    hold_due = 0;
+    draw_watch = 1;
+  endfunction
+
+  function automatic void watch_draws(bit taken, bit opened, bit answered);
+    int held = 0;
+    bit closed;
+
+    // prim_ready is a flop, so it falls in the cycle after 14 are held
+    if (hold_due && prim_ready)
+      fail("prim_ready high in the cycle after the scoreboard held 14 draws");
+
+    if (answered) begin
+      foreach (draws[i])
+        if (draws[i].unanswered != 0) begin
+          draws[i].unanswered--;
+          draws[i].answered = core_cycle;
+          break;
+        end
+    end
+    if (opened)
+      draws.push_back('{core_cycle + 2, 0, 1});
+    else if (taken)
+      draws[$].unanswered++;
+
+    foreach (draws[i]) begin
+      closed = i + 1 < draws.size() && draws[i].unanswered == 0 &&
+               core_cycle > draws[i].answered && core_cycle >= draws[i + 1].opened;
+      if (draws[i].opened <= core_cycle && !closed)
+        held++;
+    end
+    while (draws.size() > 1 && draws[0].unanswered == 0 &&
+           core_cycle > draws[0].answered && core_cycle >= draws[1].opened)
+      void'(draws.pop_front());
+
+    if (held > draw_peak) begin
+      draw_peak = held;
+      draw_peak_cycle = core_cycle;
+    end
+    if (held > 16)
+      fail($sformatf("%0d draws held, a 17th draw was taken at the input", held));
+    hold_due = held >= 14;
+  endfunction
+
   // Core side. The logic is surely in reset from the fourth edge that
   // samples the pin low through the third edge that samples it high.
   int core_low_edges = 0;
@@ -318,6 +387,11 @@ module hzc_tb;
 
   always @(posedge clk_core) begin
     mask_word_t expected_mask;
+    bit word_taken;
+    bit [127:0] taken_word;
+    bit primitive_taken;
+    bit draw_opened;
+    bit mask_taken;
     core_cycle++;
 
     // Reset tracking
@@ -334,6 +408,7 @@ module hzc_tb;
       core_started = 1;
       model.reset_core();
       mask_held = 0;
+      draw_known = 0;
     end
 
     // No transfer while in reset
@@ -341,10 +416,20 @@ module hzc_tb;
       fail($sformatf("prim_ready %0b mask_valid %0b while the core is in reset", prim_ready, mask_valid));
 
     // Input transfer
-    if (core_started && !core_in_reset && prim_valid && prim_ready) begin
-      model.take(send_queue.pop_front());
+    word_taken = core_started && !core_in_reset && prim_valid && prim_ready;
+    primitive_taken = 0;
+    draw_opened = 0;
+    if (word_taken) begin
+      taken_word = send_queue.pop_front();
+      model.take(taken_word);
       words_taken++;
       taken_cycle.push_back(core_cycle);
+      if (taken_word[127:126] == KIND_PRIMITIVE) begin
+        primitive_taken = 1;
+        draw_opened = !draw_known || taken_word[101:98] != youngest_state;
+        draw_known = 1;
+        youngest_state = taken_word[101:98];
+      end
     end
 
     // Mask held while not taken
@@ -356,7 +441,8 @@ module hzc_tb;
     held_tag = mask_tag;
 
     // Mask transfer
-    if (core_started && !core_in_reset && mask_valid && mask_ready) begin
+    mask_taken = core_started && !core_in_reset && mask_valid && mask_ready;
+    if (mask_taken) begin
       if (model.expected.size() == 0) begin
         fail($sformatf("extra mask word: tag %06h bits %016h", mask_tag, mask_bits));
       end else begin
@@ -367,6 +453,8 @@ module hzc_tb;
       end
       masks_taken++;
     end
+    if (draw_watch)
+      watch_draws(primitive_taken, draw_opened, mask_taken);
 
     // Next inputs
     prim_valid <= send_queue.size() != 0 && $urandom_range(99) < valid_percent;
@@ -1158,6 +1246,32 @@ module hzc_tb;
     $display("FIGURE s2_pair_cycles %.3f", real'(cycles) / 300.0);
     if (cycles > 3 * 300 + 6)
       fail($sformatf("S2: 300 pairs took %0d cycles, more than 3 each", cycles));
+
+    // 16 draws in flight. A long primitive holds the walker while the input
+    // queue fills with one-block draws of alternating state, which then
+    // issue one a cycle behind it with prim_valid and mask_ready high
+    // (tests/cases/model_entry_limit.txt at full size). Masks are taken at
+    // the first test, so the draws can be counted at the ports.
+    set_control(2'b01);
+    start_draw_watch();
+    for (int lead = 0; lead < 2; lead++) begin
+      push(bin_begin_word(16'h1000));
+      push(primitive_word($urandom, lead ? FUNC_ALWAYS : FUNC_LESS, lead, 16'h2000, 16'h2000,
+                          0, 0, 63, 7, 1, 0, 0, 63, 7));
+
+      // The tests read the blocks that the writing lead updates last, while
+      // those writes are in flight, so a draw that lost its entry would cull
+      // on a stale level-1 bound.
+      for (int i = 0; i < 48; i++)
+        push(hzc_stimulus::block_primitive($urandom, i % 2 ? FUNC_LESS : FUNC_LEQUAL, 0,
+                                           16'h1800 + 16'(i), 16'h1900, 15 - i % 4, 1));
+      wait_quiet();
+    end
+    draw_watch = 0;
+    $display("FIGURE draws_held_peak %0d", draw_peak);
+    if (draw_peak != 16)
+      fail($sformatf("16 draws: the scoreboard held at most %0d draws (core cycle %0d), never 16",
+                     draw_peak, draw_peak_cycle));
   endtask
 
   // Run
