@@ -85,14 +85,10 @@ Architecture review
        change of depth function or write enable, in allocation order, and
        holds at most 16.
      - scoreboard model, and bench ``review`` (a writing draw followed by a
-       test-only draw of another function on the same blocks, and long runs
-       of alternating one-primitive draws). The bench holds at most 14 draws
-       in its runs as far as a scratch probe showed. A long primitive
-       followed by one-block draws of alternating state can reach 16
-       (``tests/cases/model_entry_limit.txt``, from the scoreboard model),
-       but that case is not in the bench yet and the ports cannot show a
-       lost entry, so the 16-entry limit is covered by the scoreboard model
-       alone.
+       test-only draw of another function on the same blocks, long runs of
+       alternating one-primitive draws, and the 16-draw case below). The
+       16-draw case fails, because the design holds 14 draws at most (see
+       Tests added at layout closure).
    * - R7
      - ``prim_ready`` was still high in the first cycle of a core reset,
        because its pin register has a synchronous reset. A word was taken
@@ -165,3 +161,49 @@ Review of the plan
        writes (plan, LANES = 8).
      - none. The built design uses ``LANES = 16``, so the fix is written
        into the specification and is neither built nor tested.
+
+Tests added at layout closure
+-----------------------------
+
+The ``review`` run ends with the scoreboard model's entry-limit case at
+full size (``tests/cases/model_entry_limit.txt``). A long primitive holds
+the walker while the input queue fills with one-block draws of alternating
+state, which then issue one a cycle behind it with ``prim_valid`` and
+``mask_ready`` high. The bench counts the held draws from the words taken
+and the masks returned at the ports, checks every mask against the model,
+fails if a 17th draw is taken, and requires ``prim_ready`` low in the cycle
+after 14 draws are held. It also requires the count to reach exactly 16.
+
+That last check fails. The run prints ``FIGURE draws_held_peak 14``. An
+entry opens two cycles after its word is taken and closes when its last
+block leaves cycle 7, so once the lead primitive ends, one draw closes for
+each one that opens. The queue's ``prim_ready`` flop leaves room for the
+word in the pin register, the word taken in the current cycle and the next
+one, so while one block issues each cycle the queue holds five words. The
+peak is then the lead, seven draws in the pipeline, one in the walker and
+five queued. The plan's bound of 16 adds the two words in flight to the
+14 at which ``prim_ready`` falls, and those two never arrive while no draw
+closes. No other order of draws, state changes or mask back-pressure that
+we ran went past 14. The failing check stays in the bench as a listed
+miss, and with it the sign-off checks that need every bench run to pass.
+
+Three mutants of the sign-off draw change no port in any cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - white-box check that catches it
+   * - reset term of a clock gate's enable inverted (``hzc_clock_gate``)
+     - every one of the 38 core clock gates pulses in every reset cycle
+   * - ``!sweeping`` inverted in the walker's coarse-test enable
+     - no level-1 read for a retest block, and a block of the oldest draw
+       with a culling rule reads level 1
+   * - load enable of a stage-3 forwarding select stuck at 1
+     - an untouched lane whose block does not update keeps its select
+
+The white-box bench (``tests/whitebox``) reaches into the design, which
+the sign-off bench may not, so sign-off's mutant count does not see it.
+``make test-whitebox`` runs it on the RTL, where it must pass, and on a
+copy of the RTL with each mutant, where it must fail. All three are caught.
