@@ -240,6 +240,7 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 write_abstract_lef -bloat_occupied_layers $build_dir/hzc.lef
+source scripts/abstract_lef.tcl
 
 # parasitics and final timing
 extract_block $build_dir/final.spef
