@@ -10,31 +10,13 @@ if {[info exists ::env(VIEW_CORNER)]} {
     set build_dir $::env(STAGE_DIR)
   }
   set corner $::env(VIEW_CORNER)
-  set tags {slow SS fast FF typical TT}
-  if {![dict exists $tags $corner]} {
-    error "VIEW_CORNER must be one of [dict keys $tags]"
-  }
-  set tag [dict get $tags $corner]
-  set_thread_count $threads
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-  }
-  source $platform_dir/liberty_suppressions.tcl
-  foreach lib [string map [list _SS_ _${tag}_] $libs(slow)] {
-    read_liberty $lib
-  }
-  read_db $build_dir/final.odb
-  read_spef $build_dir/final.spef
-  set ::clock_tree_built 1
-  source scripts/tech_setup.tcl
-  read_sdc constraints/func.sdc
-  set_propagated_clock [all_clocks]
-  # The ports' own drivers stay out, or every arc carries the clock
-  # driver's delay.
-  set_drive 0 [all_inputs]
+  source scripts/corner_timing.tcl
   file mkdir $build_dir/views
-  write_timing_model -library_name hzc_$corner -cell_name hzc $build_dir/views/hzc_$corner.lib
+  set view $build_dir/views/hzc_$corner.lib
+  write_timing_model -library_name hzc_$corner -cell_name hzc $view
+  # The tool's own model stays beside it for the model check's test.
+  file copy -force $view $build_dir/views/hzc_${corner}_tool.lib
+  source scripts/model_derates.tcl
   exit
 }
 
