@@ -13,6 +13,18 @@ synth = "$build/synth.v"
 odb = "$build/$database"
 gds = "$build/final.gds"
 
+# committed hand-off views
+# views/ keeps the abstract and the timing models as make views builds them
+# into build/hzc/handoff, so a change to either shows in review. make
+# update-views copies them over.
+[[rebuilt]]
+committed = "views/hzc.lef"
+built = "$build/handoff/hzc.lef"
+
+[[rebuilt]]
+committed = "views/hzc_*.lib"
+built = "$build/handoff/hzc_*.lib"
+
 # kit memories
 [[macro]]
 name = "fakeram_256x128"
