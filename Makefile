@@ -19,7 +19,7 @@ CONSTRAINTS := $(TECH)/tech_flow.tcl $(TECH)/tech.sdc constraints/tech.sdc const
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF := signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
-.PHONY: all tech test-tech test-whitebox synth floorplan place cts tree route groute droute final eco gds views checks test-clock signoff early check-floorplan test-check image image-route model xcheck check-derates ci clean FORCE
+.PHONY: all tech test-tech test-whitebox update-views check-abstract test-abstract check-views test-views synth floorplan place cts tree route groute droute final eco gds views checks test-clock signoff early check-floorplan test-check image image-route model xcheck check-derates ci clean FORCE
 all: place
 
 # content stamps
@@ -112,26 +112,46 @@ $(BUILD)/6_final.odb: $(STAMPS)/final.md5
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_final.log
 
 # timing ECO on the routed block
-$(eval $(call stamp,eco,$(BUILD)/6_final.odb $(COMMON) $(CONSTRAINTS) flow/eco.tcl,routing))
+$(eval $(call stamp,eco,$(BUILD)/6_final.odb $(COMMON) $(CONSTRAINTS) flow/eco.tcl scripts/abstract_lef.tcl,routing))
 $(BUILD)/final.odb: $(STAMPS)/eco.md5
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/7_eco.log
 
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.sh
 	bash scripts/stream_gds.sh $(BUILD) > $(LOGS)/6_gds.log 2>&1
 
+# hand-off views
+CORNERS := slow typical fast
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,hzc.gds hzc.lef hzc.v hzc.spef $(CORNERS:%=hzc_%.lib) \
+  func.sdc shift.sdc tech_setup.tcl $(if $(wildcard constraints/tech.sdc),tech.sdc))
+$(BUILD)/hzc.lef $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 # One session a corner, since a model written with several corners loaded
 # takes the slow clock-to-output at the fast corner.
-$(BUILD)/views/hzc_slow.lib: $(BUILD)/final.odb flow/finish.tcl
-	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/finish.tcl > $(LOGS)/6_view_$$corner.log || exit 1; \
-	done
+$(BUILD)/views/hzc_%.lib: $(BUILD)/final.odb flow/finish.tcl scripts/corner_timing.tcl scripts/model_derates.tcl $(CONSTRAINTS)
+	VIEW_CORNER=$* $(OPENROAD) flow/finish.tcl > $(LOGS)/6_view_$*.log
+$(HANDOFF)/hzc.%: $(BUILD)/final.% ; mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/hzc.lef: $(BUILD)/hzc.lef ; mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%.lib: $(BUILD)/views/%.lib ; mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/tech_setup.tcl: scripts/tech_setup.tcl ; mkdir -p $(@D) && cp $< $@
+# A mode SDC that sources constraints/tech.sdc needs the file.
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@! grep -Eq '^\s*(source|read_sdc)\s.*tech\.sdc' $< || test -f constraints/tech.sdc || \
+	  { echo "$< sources constraints/tech.sdc, which is missing"; exit 1; }
+	mkdir -p $(@D) && cp $< $@
+views: $(HANDOFF_FILES)
+update-views: $(HANDOFF)/hzc.lef $(CORNERS:%=$(HANDOFF)/hzc_%.lib) ; mkdir -p views && cp $^ views/
+check-abstract: $(BUILD)/hzc.lef
+	CHECK_LEF=$< $(OPENROAD) scripts/check_abstract.tcl | tee $(LOGS)/check_abstract.log
+test-abstract: $(BUILD)/hzc.lef ; bash tests/check_abstract.sh
+check-views: $(CORNERS:%=$(BUILD)/views/hzc_%.lib)
+	for corner in $(CORNERS); do CORNER=$$corner $(OPENROAD) scripts/check_views.tcl || exit 1; done 2>&1 | tee $(LOGS)/check_views.log
+test-views: $(BUILD)/views/hzc_slow.lib $(BUILD)/views/hzc_fast.lib ; bash tests/check_views.sh
 
 cts tree: $(BUILD)/4_cts.odb
 route groute droute: $(BUILD)/5_2_route.odb
 final: $(BUILD)/6_final.odb
 eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(BUILD)/views/hzc_slow.lib $(BUILD)/final.gds
 
 # checks
 early: $(BUILD)/3_place.odb
@@ -174,6 +194,7 @@ checks: $(BUILD)/final.gds
 	  done; \
 	done 2>&1 | tee $(LOGS)/check_clock.log
 	scripts/scan_shift/run.sh $(BUILD)/final.odb $(BUILD)/reports/scan_chains.txt $(BUILD)/scan_shift
+	$(MAKE) check-abstract check-views
 
 test-tech:
 	bash tests/check_tech.sh
@@ -190,7 +211,7 @@ test-clock:
 # failed, and the target fails unless sign-off says SIGNOFF PASS and every
 # own check passes. RECORD=--record writes the run's figures to
 # runs/signoff.csv.
-OWN_CHECKS := check-floorplan test-check checks test-clock check-derates test-tech xcheck test-whitebox
+OWN_CHECKS := check-floorplan test-check checks test-clock test-abstract test-views check-derates test-tech xcheck test-whitebox
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) views
