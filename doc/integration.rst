@@ -2,39 +2,82 @@ Integration of hzc
 ==================
 
 ``hzc`` is one hardened, flat block, and the raster engine carries one
-instance. It is an L whose bounding box is W wide and 0.75W tall. The
-northeast notch, 0.4W by 0.375W, belongs to the raster setup unit and holds
-no shapes on any layer of the block, so the setup unit drops into it. The
-layouts so far use W = 222 um (166.5 um tall). At RTL freeze the
-scan-inserted area gives W = 225 um for the 52% fill of the plan's Floorplan
-section (RTL freeze section of the plan), and the outline is then fixed at
-that width.
+instance. It is an L of W = 225 um whose bounding box is 225 x 168.75 um.
+The northeast notch, 90 x 84.375 um, belongs to the raster setup unit and
+holds no shapes of the block on any layer, so the setup unit drops into it.
+The L's corners, in um from the block's origin, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - x
+     - y
+     - corner
+   * - 0
+     - 0
+     - southwest
+   * - 225
+     - 0
+     - southeast
+   * - 225
+     - 84.375
+     - east end of the notch's lower edge
+   * - 135
+     - 84.375
+     - inner corner of the notch
+   * - 135
+     - 168.75
+     - north end of the notch's inner edge
+   * - 0
+     - 168.75
+     - northwest
 
 The pins face their neighbours:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 24 18 12 22 24
 
    * - pins
      - edge
+     - layer
+     - span (um)
      - faces
-   * - ``prim_*``
-     - notch's inner vertical edge
+   * - ``prim_valid``, ``prim_ready``, ``prim_data[127:0]``
+     - notch's inner edge, x = 135
+     - M4
+     - y 86.7 to 166.4
      - raster setup unit
-   * - ``mask_*``
-     - south
+   * - ``mask_valid``, ``mask_ready``, ``mask_tag``, ``mask_bits``
+     - south, y = 0
+     - M5
+     - x 98.0 to 167.0
      - replay list writer
-   * - ``reg_*``, clocks, resets, scan
-     - west, below the level-0 bank row
-     - raster engine's register and test logic
+   * - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``
+     - west, x = 0
+     - M4
+     - y 78.7 to 81.1
+     - raster engine's clock and reset logic
+   * - ``reg_*``
+     - west
+     - M4
+     - y 17.4 to 77.9
+     - raster engine's register bus
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - west
+     - M4
+     - y 3.6 to 16.6
+     - test controller
    * - VDD, VSS
      - M9 straps over the L
+     - M9
+     - 1.6 um wide, 10.8 um pitch a net
      - raster engine's grid
 
 Signals use M1 to M7, and M8 and M9 carry the block's power straps. The
 abstract blocks every layer over the L, so the raster engine routes no
-signals over the block.
+signals over the block, and leaves the notch free on every layer.
 
 Clocks and resets
 -----------------
@@ -92,9 +135,9 @@ hold uncertainty. Every port is registered at its pin inside the block.
      - 1.6 ns
      -
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - by chain
-     - 5.0 ns
-     - ``shift`` only, chain 7 on ``clk_reg``
+     - by chain, ``scan_en`` on ``clk_core``
+     - 4.0 ns in ``shift``
+     - 40% of the 10 ns shift period, chain 7 on ``clk_reg``
 
 The block is timed with ``BUFx4_ASAP7_75t_L`` driving every input and 4 fF
 on every output. Transitions are held to 80 ps on data nets and
@@ -106,11 +149,15 @@ Registers section of "Interface of hzc".
 Scan
 ----
 
-Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 are
-on ``clk_core`` and chain 7 on ``clk_reg``, and they shift at 100 MHz with
+Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 5
+hold 1,128 flops each and chain 6 holds 1,123, all on ``clk_core``, and
+chain 7 holds the 56 flops of ``clk_reg``. They shift at 100 MHz with
 ``scan_en`` high. ``scan_en`` also opens every clock gate, and it must be 0
-in ``func``. The chains invert, and the chain table that comes with the
-layout gives each chain's length and parity.
+in ``func``. In ``shift`` it is timed like a scan input, from the mean
+``clk_core`` arrival with 4.0 ns outside the block, and the block's buffer
+tree reaches every scan enable and clock-gate test pin within the rest of
+the 10 ns period. The chains invert, and the chain table that comes with
+the layout gives each chain's parity.
 
 Power
 -----
@@ -131,39 +178,66 @@ activity at 0.909 ns, and the run records give the total.
 Hand-off views
 --------------
 
-``make views`` builds these views under ``build/hzc`` from a clean
-checkout: ``final.gds``, ``hzc.lef``, ``views/hzc_slow.lib``,
-``views/hzc_typical.lib``, ``views/hzc_fast.lib``, ``final.v`` and
-``final.spef``. Each Liberty view is written in a session that loads only
-its own corner.
+``make views`` builds the hand-off into ``build/hzc/handoff`` from a clean
+checkout:
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
-   * - view
+   * - file
      - contents
-   * - GDS
+   * - ``hzc.gds``
      - full layout of the block
-   * - abstract LEF
-     - outline as an L, pins, and blockages on M1 to M9 over the L only
-   * - Liberty
-     - timing models at SS 0.63 V 100 C with the aging derate, and at FF
-       0.77 V 0 C for hold
-   * - netlist
-     - Verilog netlist after the final ECO, scan chains included
-   * - SPEF
+   * - ``hzc.lef``
+     - abstract: the bounding box as SIZE, pins, and blockages over the L
+       only, also committed as ``views/hzc.lef``
+   * - ``hzc_slow.lib``
+     - timing model at SS 0.63 V 100 C with the 6% aging derate, for
+       chip-level setup, also in ``views/``
+   * - ``hzc_fast.lib``
+     - timing model at FF 0.77 V 0 C with no aging credit, for chip-level
+       hold, also in ``views/``
+   * - ``hzc_typical.lib``
+     - timing model at TT 0.7 V 25 C, for reference only, also in
+       ``views/``
+   * - ``hzc.v``
+     - netlist after the final ECO, scan chains included
+   * - ``hzc.spef``
      - extracted parasitics of the routed block
-   * - SDC
-     - the block's constraints for ``func`` and ``shift``, which read
-       ``tech.sdc`` from their own folder
-   * - set-up script
-     - ``scripts/tech_setup.tcl``, which derives the tightened technology
-       set-up from the installed kit (aging derate, transition limits,
-       clock layer rule) and writes ``tech.sdc``
+   * - ``func.sdc``, ``shift.sdc``
+     - the block's constraints by mode, which read ``tech.sdc`` from their
+       own folder
+   * - ``tech.sdc``, ``tech_setup.tcl``
+     - the technology set-up and the script that derives it from the
+       installed kit (aging derate, no aging credit on hold, transition
+       limits of 80 ps on data and 50 ps on clocks, clock nets above the
+       leaves on M5 and M6); it stops if a setting would loosen the kit
 
-The timing models use the kit's only slow and fast corners. The automotive
-grade of the block rests on the 6% aging derate and the tighter limits
-applied at those corners, and models at other temperatures cannot be given
-with this kit. Figures that rest on the typical-only SRAM views are
-estimates.
+The abstract LEF gives the bounding box as its SIZE and blocks every layer
+up to M9 with two rectangles that cover the L only, so the notch is free on
+every layer. The kit's technology LEF has no OVERLAP layer, so the L itself
+cannot be drawn in the abstract, and the corners above stand in for it.
+``make check-abstract`` reads the abstract with the kit's technology LEF
+and checks the size, the L, a free notch, each pin's edge and layer, and
+the supply pins.
+
+Each timing model is written in a session that loads only its own corner,
+with the derates of the functional SDC, and its arcs start and end at the
+pins, with no driving cell and no port budget. The fast model's
+clock-to-output arcs give the early arrival, since it serves hold, and the
+slow model's give the late one. ``make check-views`` times the routed block
+at each corner with the same SDC and holds every model to it within 1% or
+1 ps, at ``prim_data``, ``mask_ready`` and ``reg_wdata`` (setup and hold)
+and at ``prim_ready``, ``mask_valid``, ``mask_bits`` and ``reg_ack``
+(clock to output).
+
+The kit gives only the slow, typical and fast corners above, so no model
+at another temperature can be given. The automotive grade rests on the
+aging derate and the tighter limits applied at those corners. The SRAM
+macros have typical views only, so every figure that includes them (macro
+delays at SS and FF, power, static drop) is an estimate.
+
+The mode SDCs take their port budgets from the mean register clock arrival
+through the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), which
+the integration flow has to provide as well.
