@@ -106,12 +106,12 @@ reason = "scan flops and chains are added by the flow after synthesis"
 
 # reset pins
 # Each is taken only by the first stage of its own domain's reset
-# synchronizer. The entry holds in func alone, since shift only moves the
-# chains and is not searched.
+# synchronizer, in both modes. With scan_en timed in shift, sign-off
+# searches that mode too, and no reset bypass exists for scan.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset pins into three-flop reset synchronizers"
 
 # register crossing
