@@ -6,40 +6,45 @@ min/max depth pyramid of a 512x512-pixel bin, updates the pyramid from
 depth-writing primitives, and returns a 64-region visibility mask for every
 primitive, which the replay pass uses to skip occluded work. It is built in
 Verilog for ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as one flat, L-shaped hard
-block with nine SRAM macros and 16 tile lanes.
+block of W = 225 um with nine SRAM macros and 16 tile lanes.
 
 ![routed hzc with its signal wires and M9 straps, level-0 banks along the north edge](runs/hzc_route.png)
 
-The picture is the routed block of run 105, which run 106 rebuilt
-identically. **The block is signed off:** run 106 built it with
-`make signoff` from a clean checkout of commit dadeb42, and
-`signoff run signoff/hzc.toml` gave SIGNOFF PASS on that build once the
-stale pending rows were gone and the tool's figures were committed
-(d732b68). The RTL is frozen at 453a989. The figures below come from run
-106 unless a row names another run.
+**Status: not signed off, release 1.0 not made.** The layout at the frozen
+outline passes every layout, timing and power check of sign-off, every own
+check and every hand-off view check (run 107, and run 108 from a clean
+checkout). Sign-off stays open on one listed test miss: the testbench's
+16-draw case reaches 14 held draws, not 16, so the review run fails, and
+coverage, mutants and gate-level simulation, which need every run to pass,
+are not measured by sign-off (Design review of hzc, Tests added at layout
+closure). The figures below are from run 107 (commit a70c4b8 with the
+layout flow of 963721f) unless a row names another run.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained test rate | at least 0.99 tile per lane per cycle | 1.0 | bench `+test=workload`, run 106 |
-| sustained update rate | at least 0.495 | 0.5 | bench `+test=workload`, run 106 |
-| alternating write enable, one block | 3 cycles a pair or fewer | 3.0 | bench `+test=review`, run 106 |
-| RTL line and branch coverage | 90% | 100%, 100% | sign-off coverage, run 106 |
-| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95% | sign-off mutants, run 106 |
-| core clock | 0.909 ns at SS, hold at SS and FF | setup +8.3 ps (func SS), hold +9.7 ps (FF) | run 106 |
-| instances | about 50,000 | 55,703 placed cells with taps and buffers, 9 macros | run 106 |
-| utilization over the L | 52% at RTL freeze | 53.5% of the core after scan at W = 222 um; 52% needs W = 225 um | run 105, own calculation |
-| SLVT share | at most 25% | 2.7% of cells | run 106, own check |
-| clock skew, every sink with SRAM clock pins | 80 ps | 62.5 ps SS, 46.3 ps TT, 38.2 ps FF | run 106, own check |
-| port registers near the mean clock arrival | within 5% of the period | 17.9 ps against 45.5 ps | run 106 |
-| max transition | 80 ps data, 50 ps clock | data: 0 pins over, worst 75.4 ps at SS; clock: 27.0 ps worst tree pin at SS | run 106 |
-| M5/M6 share of clock wire above the leaves | at least 90% | 91.4% | run 106, own check |
-| static IR drop | 2% per rail | 1.67% VDD, 1.37% VSS | run 106 |
-| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | run 106 |
-| gate-level simulation | every run on both netlists | 24 of 24 | run 106 |
-| scan shift | every chain | 8 chains flushed | run 106, own check |
-| power, workload at 0.909 ns | (estimate, typical-only SRAM views) | 55.8 mW | run 106 |
+| sustained test rate | at least 0.99 tile per lane per cycle | 1.0 | bench `+test=workload`, run 107 |
+| sustained update rate | at least 0.495 | 0.5 | bench `+test=workload`, run 107 |
+| draws in flight | up to 16, the 17th waits | 14 at most; the 16-draw case fails | bench `+test=review`, run 107 |
+| RTL line and branch coverage | 90% | not measured by sign-off (review run fails); 100%, 100% with the 16-draw check off in a scratch copy | scratch run, this session |
+| mutants caught | 85% of 30, 70% of 20 | not measured by sign-off; 28 of 30 and 19 of 20 in the scratch copy, and the three survivors caught by `make test-whitebox` | scratch run, this session |
+| core clock | 0.909 ns at SS, hold at SS and FF | setup +11.2 ps (func SS), hold +9.9 ps (FF) | run 107 |
+| shift | 10 ns, `scan_en` timed | setup +400.9 ps (SS), hold +9.9 ps (FF) | run 107 |
+| instances | about 50,000 | 56,158 placed cells with taps and buffers, 9 macros | run 107 |
+| outline | W = 225 um, die area 37,780 to 38,160 um2 | 225 x 168.75 um, 37,969 um2 | run 107 |
+| utilization over the L | 52 +- 0.5% after scan | 52.0% | run 107, own check |
+| SLVT share | at most 25% | 2.8% of cells | run 107, own check |
+| clock skew, every sink with SRAM clock pins | 80 ps | 62.2 ps SS, 46.6 ps TT, 38.4 ps FF | run 107, own check |
+| port registers near the mean clock arrival | within 5% of the period | 14.9 ps against 45.5 ps | run 107 |
+| max transition | 80 ps data, 50 ps clock | data: 0 pins over, worst 75.9 ps at SS; clock: 27.0 ps worst tree pin at SS | run 107 |
+| M5/M6 share of clock wire above the leaves | at least 90% | 91.5% | run 107, own check |
+| static IR drop | 2% per rail | 1.19% VDD, 1.22% VSS | run 107 |
+| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | run 107 |
+| gate-level simulation | every run on both netlists | 22 of 24: the review run fails on both netlists as on the RTL | run 107 |
+| scan shift | every chain | 8 chains flushed | run 107, own check |
+| abstract and timing models | the L with a free notch; models within 1% or 1 ps | pass; 0.00 ps error at every port group and corner | run 107, own checks |
+| power, workload at 0.909 ns | (estimate, typical-only SRAM views) | 56.0 mW | run 107 |
 
 The level is flat, so there is no flat-timing script across levels.
 
@@ -51,39 +56,38 @@ Closed, with the run that shows it:
   design review table and the integration notes (doc/).
 * The Murphi models of the scoreboard and the pipeline pass, and each
   catches its seeded faults (`make model`, doc/models.rst).
-* The full RTL at 16 lanes passes its self-checking testbench (twelve runs,
-  every mask compared with the reference model) on the RTL and on both
-  netlists, with 100% line and branch coverage and the mutant bars met.
-* RTL freeze at 453a989 (doc/plan.rst, RTL freeze). An RTL change now needs
-  a reason from a report, a review finding or a failing test.
-* The four-state reset check (`make xcheck`) and the derate check
-  (`make check-derates`) pass and fail on their bad inputs.
-* The whole flow to GDS with the designed clock tree, the power grid of run
-  103, port buffers and the scripted ECO stage (run 104), and the whole
-  sign-off: SIGNOFF PASS in run 106, both modes and every corner.
-* The own layout scripts (clock wire share, clock slew at every tree pin,
-  skew, SLVT share, scan shift) pass on the routed database, and each fails
-  on its bad case.
+* RTL freeze at 453a989 (doc/plan.rst, RTL freeze).
+* The layout at the frozen outline W = 225 um, through the designed clock
+  tree, routing, the scripted ECO stage, fill, GDS and the views, with every
+  layout, timing, power and hand-off check of sign-off passing in both modes
+  and every corner (run 107).
+* `scan_en` is timed in `shift` (doc/plan.rst, Scan).
+* The technology set-up is derived from the kit by one script, which
+  refuses a setting that would loosen the kit (`make tech`, `make
+  test-tech`).
+* The own checks pass on the routed database and each fails on its bad
+  input: clock wire share, clock slew at every tree pin at every corner and
+  mode, skew, SLVT share, scan shift, floorplan and utilization (52 +- 0.5%,
+  which fails the W = 222 um floorplan at 53.5%), the abstract LEF, the
+  timing models, the derates, the set-up script, the four-state reset run.
+* The hand-off views are committed in `views/`, and sign-off's rebuilt
+  check holds them equal to the views that `make views` builds.
 
 Open:
 
-* The outline is still W = 222 um. The scan-inserted area gives
-  W = 225 um for 52% over the L (doc/plan.rst, RTL freeze), and the long arm
-  then holds the banks and the input strip. No layout at that width has
-  been built.
-* `make signoff` stops at the sign-off verdict, so in run 106 its own
-  scripts were run by hand with the same commands after the FAIL on stale
-  pending rows. A run of the target on the present commit has not been
-  made.
+* The 16-draw case fails: the design holds 14 draws at most, against the
+  16 of the specification. The failing check stays in the review run, so
+  sign-off's bench is open, and coverage, mutants and gate-level
+  simulation are open with it (`signoff/pending`). Release 1.0 waits on a
+  decision about the design or the specification's bound.
+* The three mutants that no port shows are caught only by the white-box
+  bench, which sign-off's mutant count does not see.
 * `LANES = 8` is specified but not built, so its cell count is an estimate
   (doc/plan.rst, Units).
-* Three mutants survive that change only power (the coarse test during the
-  retest sweep, a clock gate's reset term, and a forwarding select's load
-  enable). The ports cannot show them.
-* The 16-entry draw limit is reached only in the scoreboard model; the
-  bench holds at most 14 draws.
 * The macro power in the drop and power figures is the kit's placeholder
   views' power plus the specification's figures, so both are estimates.
+* The mode SDCs read the sign-off command's SDC helper for the port
+  budgets, which the integration flow has to provide.
 
 ## Using it
 
@@ -95,16 +99,22 @@ protocol models.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | bench, coverage and mutants through sign-off, synthesis to global placement, early sign-off, the floorplan check, the four-state reset check and the derate check |
+| `make ci` | bench, coverage and mutants through sign-off, synthesis to global placement, early sign-off, the floorplan check and its bad case, the four-state reset check, the derate check, the set-up script's bad case and the white-box bench |
 | `make place` | synthesis, floorplan, power grid, pins, scan and global placement under `build/hzc/` |
-| `make signoff` | from a clean build to GDS (clock tree, routing, ECO, fill, views), the whole sign-off run and the own layout checks; `RECORD=--record` writes `runs/signoff.csv` |
-| `make views` | the same build without sign-off: GDS, abstract LEF, netlist, SPEF and a Liberty view a corner |
+| `make signoff` | from a clean build to GDS and the hand-off views, the whole sign-off run, then every own check and its bad case; fails unless sign-off says SIGNOFF PASS and every own check passes; `RECORD=--record` writes `runs/signoff.csv` |
+| `make views` | the same build without sign-off, into `build/hzc/handoff`: GDS, abstract LEF, netlist, SPEF, a timing model a corner, the mode SDCs and the set-up |
+| `make update-views` | copies the abstract and the timing models into `views/` |
+| `make tech` | derives the technology set-up from the installed kit and compares it with `constraints/tech.sdc` |
+| `make checks` | the own layout checks on `final.odb`, the abstract check and the view check |
+| `make test-whitebox` | the white-box bench on the RTL and on three mutants |
 | `make image-route` | the routed picture in `runs/` |
 | `make model` | the Murphi models of the scoreboard and the pipeline (installs Debian's rumur if missing) |
 | `make xcheck` | the four-state reset check in Icarus |
 
 `build/` is a scratch folder. Every result is rebuilt from the committed
-files.
+files. The flow runs at eight threads (`THREADS` in the Makefile), the
+count that the recorded runs were made at; results repeat exactly only at
+the same count.
 
 ## Documents
 
@@ -113,4 +123,5 @@ files.
   floorplan, clocking, power, scan, sizes and margins).
 * `doc/design_review.rst`: the review findings and what covers each.
 * `doc/integration.rst`: notes for chip integration.
+* `doc/release.rst`: release notes.
 * `runs/`: the run table and a record of each run that decided something.
