@@ -14,7 +14,7 @@ at either corner. Run 101 is judged like run 009, and its area is the
 final report's, fill left out. Run 102 was judged for timing and
 routing only, and its area was not reported. Run 103 judged only the
 static drop. Run 104 gives the ECO session's own figures after extraction.
-Runs 105 and 106 are judged like run 101, with sign-off's cell area.
+Runs 105 to 108 are judged like run 101, with sign-off's cell area.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +154,12 @@ Runs 105 and 106 are judged like run 101, with sign-off's cell area.
      - 0
      - 0
      - 7,550
+   * - 107 W = 225 um to GDS
+     - 453a989
+     - GDS and views, whole sign-off (layout checks pass; bench open)
+     - +11.2
+     - 0.000
+     - +9.9
+     - 0
+     - 0
+     - 7,586
