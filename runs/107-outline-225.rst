@@ -29,6 +29,18 @@ The first attempt stopped in placement, because ``place_macro`` puts a
 macro's y on a 48 nm grid and the bank row's top edge came 18 nm above the
 core. The banks are now rounded down to that grid like the level-1 macro.
 
+The floorplan check now holds the starting utilization to 52 +- 0.5% and
+takes it from the scan-inserted database (``2_floorplan.odb``). On the
+placed database it had subtracted the repair's cells, but the repair also
+resizes netlist cells, so the placed W = 225 um block read 51.3% there
+against 52.0% after scan. On the W = 222 um floorplan, rebuilt to scan
+insertion with that outline in the settings, the check fails as it should:
+
+.. code-block:: none
+
+   utilization    FAIL 53.5% at the start (target 52.0 +- 0.5), 55.8% placed (at most 70), of 27876 um2
+   floorplan check FAILED: utilization
+
 What moved from W = 222 um: the bank row rose by 2.4 um with the north
 edge (y 80.16 to 82.56), the level-1 macro followed the inner corner (from
 131.00, 38.98 to 132.84, 40.08), the east survivor pair moved east by
