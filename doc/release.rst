@@ -16,7 +16,9 @@ GDS, the abstract LEF, timing models at SS (with the aging derate), FF and
 TT, the netlist, the SPEF, the SDC of ``func`` and ``shift``, and the
 technology set-up with its script. The abstract and the three timing models
 are also committed in ``views/``. The views come from run 108, a
-``make signoff`` from a clean checkout, and equal those of run 107.
+``make signoff`` from a clean checkout of commit 963721f, and equal those
+of run 107. That run's sign-off said SIGNOFF OPEN with 25 checks passed,
+and every own check passed.
 
 Figures against the targets
 ---------------------------

@@ -163,3 +163,12 @@ Runs 105 to 108 are judged like run 101, with sign-off's cell area.
      - 0
      - 0
      - 7,586
+   * - 108 clean checkout
+     - 453a989
+     - ``make signoff``: SIGNOFF OPEN (bench), every own check passes
+     - +11.2
+     - 0.000
+     - +9.9
+     - 0
+     - 0
+     - 7,586

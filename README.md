@@ -12,13 +12,14 @@ block of W = 225 um with nine SRAM macros and 16 tile lanes.
 
 **Status: not signed off, release 1.0 not made.** The layout at the frozen
 outline passes every layout, timing and power check of sign-off, every own
-check and every hand-off view check (run 107, and run 108 from a clean
-checkout). Sign-off stays open on one listed test miss: the testbench's
+check and every hand-off view check. Run 108 is one `make signoff` from a
+clean checkout of commit 963721f: sign-off said SIGNOFF OPEN with 25 checks
+passed, and every own check passed in the same invocation. Sign-off stays open on one listed test miss: the testbench's
 16-draw case reaches 14 held draws, not 16, so the review run fails, and
 coverage, mutants and gate-level simulation, which need every run to pass,
 are not measured by sign-off (Design review of hzc, Tests added at layout
-closure). The figures below are from run 107 (commit a70c4b8 with the
-layout flow of 963721f) unless a row names another run.
+closure). The figures below are from run 107, which run 108 repeated
+exactly (the same `runs/signoff.csv`), unless a row names another run.
 
 ## Targets and results
 
