@@ -44,8 +44,9 @@ each with its bad case failing as it must:
    check-derates, xcheck, test-whitebox: pass
 
 The target ended with ``make signoff: FAILED: sign-off`` after 176 minutes
-(10,554 s), on the OPEN verdict alone. Two things went unchecked or cost
-time. The view test made the three timing models again, because the
+(10,554 s), on the OPEN verdict alone. ``signoff run --release`` was not
+run, since the pending rows are open and a release allows none. The view
+test made the three timing models again, because the
 set-up files that the view rule depends on are written on every make; the
 models came out the same and took about four minutes. CI (``.ci/run`` from
 a clean clone with an empty HOME, at four threads) passed on ac8f441, whose
