@@ -1,9 +1,12 @@
-// The input queue holds the primitive port's pin registers and an 8-entry
+// The input queue holds the primitive port's pin registers and a 9-entry
 // FIFO in front of the walker. prim_ready is a flop, raised only when the
-// FIFO has room for every word that can still arrive, which is the word in
-// the pin register, the word that may be taken in this cycle and the next
-// one. So the FIFO never overflows, and words flow at one per cycle while
-// the head is taken every cycle.
+// FIFO has room for every word that can still arrive: after this edge it
+// holds count + pin_valid - word_take words, the word taken in this cycle
+// enters the pin register, and one more may be taken in the next cycle. So
+// the FIFO never overflows, and while the walker takes the head every cycle
+// it keeps seven words. With seven draws in the pipeline and one in the
+// walker that lets the scoreboard reach its 16 entries, so that its own
+// hold, not the FIFO, makes the 17th draw wait (plan, Ordering).
 module hzc_in_queue (
     input  wire         clk,
     input  wire         reset_early,
@@ -20,14 +23,14 @@ module hzc_in_queue (
     output wire         empty
 );
 
-    localparam DEPTH = 8;
+    localparam DEPTH = 9;
 
     reg         ready;
     reg         pin_valid;
     reg [127:0] pin_data;
     reg [127:0] entry [0:DEPTH-1];
-    reg [2:0]   write_pointer;
-    reg [2:0]   read_pointer;
+    reg [3:0]   write_pointer;
+    reg [3:0]   read_pointer;
     reg [3:0]   count;
 
     // Pin registers
@@ -51,18 +54,20 @@ module hzc_in_queue (
 
     always @(posedge clk) begin
         if (reset) begin
-            write_pointer <= 3'd0;
-            read_pointer <= 3'd0;
+            write_pointer <= 4'd0;
+            read_pointer <= 4'd0;
             count <= 4'd0;
         end else begin
-            write_pointer <= write_pointer + {2'd0, pin_valid};
-            read_pointer <= read_pointer + {2'd0, word_take};
+            if (pin_valid)
+                write_pointer <= (write_pointer == DEPTH - 1) ? 4'd0 : write_pointer + 4'd1;
+            if (word_take)
+                read_pointer <= (read_pointer == DEPTH - 1) ? 4'd0 : read_pointer + 4'd1;
             count <= count + {3'd0, pin_valid} - {3'd0, word_take};
         end
     end
 
     // Ready with room for the words in flight
-    wire [3:0] committed = count + {3'd0, pin_valid} + {3'd0, ready};
+    wire [3:0] committed = count + {3'd0, pin_valid} + {3'd0, ready} - {3'd0, word_take};
 
     always @(posedge clk) begin
         if (reset_early | reset)

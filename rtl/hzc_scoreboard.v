@@ -74,8 +74,10 @@ module hzc_scoreboard (
             youngest_state <= push_state;
     end
 
-    // Three more words can enter the queue after hold is raised, and each
-    // may open an entry, so hold rises at 14 to keep the count within 16.
+    // Two more words can enter the queue after hold is raised in the cycle
+    // that held reaches 14 (the word in the pin register and the word taken
+    // in that cycle), and each may open an entry, so the count stays
+    // within 16.
     assign hold = (held >= 5'd14);
     assign oldest_draw = oldest;
     assign draws_held = held;
