@@ -86,9 +86,9 @@ Architecture review
        holds at most 16.
      - scoreboard model, and bench ``review`` (a writing draw followed by a
        test-only draw of another function on the same blocks, long runs of
-       alternating one-primitive draws, and the 16-draw case below). The
-       16-draw case fails, because the design holds 14 draws at most (see
-       Tests added at layout closure).
+       alternating one-primitive draws, and the 16-draw case below, which
+       holds 16 draws since the input queue change of Tests added at layout
+       closure).
    * - R7
      - ``prim_ready`` was still high in the first cycle of a core reset,
        because its pin register has a synchronous reset. A word was taken
@@ -174,18 +174,29 @@ and the masks returned at the ports, checks every mask against the model,
 fails if a 17th draw is taken, and requires ``prim_ready`` low in the cycle
 after 14 draws are held. It also requires the count to reach exactly 16.
 
-That last check fails. The run prints ``FIGURE draws_held_peak 14``. An
-entry opens two cycles after its word is taken and closes when its last
-block leaves cycle 7, so once the lead primitive ends, one draw closes for
-each one that opens. The queue's ``prim_ready`` flop leaves room for the
-word in the pin register, the word taken in the current cycle and the next
-one, so while one block issues each cycle the queue holds five words. The
-peak is then the lead, seven draws in the pipeline, one in the walker and
-five queued. The plan's bound of 16 adds the two words in flight to the
-14 at which ``prim_ready`` falls, and those two never arrive while no draw
-closes. No other order of draws, state changes or mask back-pressure that
-we ran went past 14. The failing check stays in the bench as a listed
-miss, and with it the sign-off checks that need every bench run to pass.
+On the 8-entry input queue that last check failed: the run printed
+``FIGURE draws_held_peak 14``. An entry opens two cycles after its word is
+taken and closes when its last block leaves cycle 7, so once the lead
+primitive ends, one draw closes for each one that opens. The queue's
+``prim_ready`` flop left room for the word in the pin register, the word
+taken in the current cycle and the next one without counting the word the
+walker took in the same cycle, so while one block issued each cycle the
+queue held five words. The peak was then the lead, seven draws in the
+pipeline, one in the walker and five queued. No other order of draws,
+state changes or mask back-pressure that we ran went past 14, since the
+walker reserves a mask queue place before it issues and the pipeline never
+stalls behind the mask port.
+
+The input queue now counts the walker's take of the same cycle when it
+raises ``prim_ready``, and holds nine words (plan, Ordering). While one
+block issues a cycle it keeps seven, and the run prints
+``FIGURE draws_held_peak 16``: the scoreboard's own hold, not the queue,
+stops the input, every mask matches the model and no 17th draw is taken.
+With only the exact count on the 8-entry queue the peak was 15, and with
+only the ninth entry it was 15 as well, so both parts are needed (scratch
+runs of the review bench). The scoreboard model was changed to the same ``prim_ready``
+rule and passes, its cover of every entry held is hit, and its seeded
+late-threshold fault still fails with a draw opened with every entry held.
 
 Three mutants of the sign-off draw change no port in any cycle:
 

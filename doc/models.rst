@@ -49,7 +49,7 @@ which belongs to no draw.
      - 14 draws held
      - 2 draws held
    * - input queue
-     - 8
+     - 9
      - 3
    * - pipeline cycles, issue register to finish
      - 8
@@ -98,8 +98,13 @@ fall in any cycle, which includes every bubble and every wait for a mask
 queue place. The pipeline is three cycles long instead of eight. The
 scoreboard sees the pipeline only through the finish at its end, so the
 length changes how many primitives are in flight but not the order of the
-messages. In the design a draw has at most 8 + 1 + 8 = 17 unfinished
+messages. In the design a draw has at most 9 + 1 + 8 = 18 unfinished
 primitives (queue, walker, pipeline), which the 5-bit count holds.
+
+``prim_ready`` for the next cycle is raised, as in ``hzc_in_queue``, only
+while the scoreboard's hold is low and the queue, counted after the
+walker's take and the push of this edge, leaves room for the word taken in
+this cycle and the one that may be taken in the next.
 
 Pipeline model
 --------------

@@ -20,7 +20,7 @@ Units
    * - ``hzc``
      - top level, pin registers
    * - ``hzc_in_queue``
-     - 8-entry input FIFO behind the pin registers
+     - 9-entry input FIFO behind the pin registers
    * - ``hzc_tile_walker``
      - splits a primitive or a survivor record into blocks, one a cycle, each
        with a 16-bit touched mask and a 16-bit covered mask
@@ -222,9 +222,22 @@ with a func or write that differs from the youngest entry's (or when none
 is held), and counts the draw's primitives that are not finished. A
 primitive finishes when its last block leaves cycle 7. An entry closes when
 its count is zero and it is not the youngest. The scoreboard holds
-``prim_ready`` low from 14 entries on, because three more words can still
-enter the input queue after that and each may open an entry. So at most 16
+``prim_ready`` low from 14 entries on. While 13 are held, ``prim_ready`` is
+still raised for the next cycle, so three more words can still enter the
+input queue (the word in the pin register, the word taken in that cycle
+and the one taken in the next) and each may open an entry. So at most 16
 entries are held, and the 17th draw waits at the input.
+
+The input queue is sized so that this limit, not the queue, is the one
+that binds. ``prim_ready`` is raised for the next cycle only when the FIFO
+has room for every word that can still arrive: the words it holds after
+this edge (the walker's take of this cycle counted), the word taken in
+this cycle, and the one that may be taken in the next. While one block
+issues a cycle the FIFO then keeps its depth less two words, and with
+seven draws in the pipeline, one in the walker and the oldest still held,
+nine entries let the held draws reach 16. An 8-entry FIFO that did not
+count the walker's take kept five words, and the draws held stopped at 14
+(Design review of hzc, Tests added at layout closure).
 
 A block may use its coarse result only when its own draw is the oldest entry
 held, that is when no older draw has a block in the pipeline. The first

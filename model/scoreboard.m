@@ -187,15 +187,15 @@ begin
     finish & joining & oldest = youngest;
   cover "close and open in one cycle" closing & opening;
 
-  -- ready for the next cycle
-  -- Three more words can still reach the queue once hold rises, and each
-  -- may open a draw.
+  -- scoreboard hold for the next cycle
+  -- Two more words can still reach the queue once hold rises (the one in
+  -- the pin register and the one taken in this cycle), and each may open a
+  -- draw.
   if FAULT_ENTRY_LIMIT_LATE then
     hold := held >= ENTRIES - 1;
   else
     hold := held >= ENTRIES - 2;
   end;
-  next_ready := !hold & fill + (pin.valid ? 1 : 0) + (ready ? 1 : 0) < QUEUE_DEPTH;
   cover "ready held low by the scoreboard" hold;
 
   -- walker load into the issue register
@@ -270,6 +270,12 @@ begin
     queue[fill] := word;
     fill := fill + 1;
   end;
+
+  -- ready for the next cycle
+  -- fill now counts the words queued after this edge, the walker's take
+  -- of this cycle included, and the word taken at the input in this cycle
+  -- and the one that may be taken in the next still need a place.
+  next_ready := !hold & fill + (ready ? 1 : 0) < QUEUE_DEPTH;
 
   -- scoreboard registers
   if finish then
