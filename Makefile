@@ -19,7 +19,7 @@ CONSTRAINTS := $(TECH)/tech_flow.tcl $(TECH)/tech.sdc constraints/tech.sdc const
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF := signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
-.PHONY: all tech test-tech test-whitebox update-views check-abstract test-abstract check-views test-views synth floorplan place cts tree route groute droute final eco gds views checks test-clock signoff early check-floorplan test-check image image-route model xcheck check-derates ci clean FORCE
+.PHONY: all release tech test-tech test-whitebox update-views check-abstract test-abstract check-views test-views synth floorplan place cts tree route groute droute final eco gds views checks test-clock signoff early check-floorplan test-check image image-route model xcheck check-derates ci clean FORCE
 all: place
 
 # content stamps
@@ -37,12 +37,16 @@ $(STAMPS)/$(1).md5: $(2) flow/config.tcl FORCE
 endef
 
 # technology set-up
-# Derived from the installed kit on every run. The stamps below hold its
-# content, so an unchanged result reruns no stage. Sign-off and the mode
-# SDCs read the committed constraints/tech.sdc, which must equal it.
+# Derived from the installed kit on every run, into tech/new, and copied
+# over a file only where its content changed, so that an unchanged result
+# keeps its date and reruns neither a stage nor a view. Sign-off and the
+# mode SDCs read the committed constraints/tech.sdc, which must equal it.
 $(TECH)/tech.sdc $(TECH)/tech_flow.tcl &: FORCE
-	@mkdir -p $(LOGS)
-	$(OPENROAD) scripts/tech_setup.tcl > $(LOGS)/tech.log
+	@mkdir -p $(LOGS) $(TECH)/new
+	TECH_DIR=$(TECH)/new $(OPENROAD) scripts/tech_setup.tcl > $(LOGS)/tech.log
+	@for file in tech.sdc tech_flow.tcl; do \
+	  cmp -s $(TECH)/new/$$file $(TECH)/$$file || cp $(TECH)/new/$$file $(TECH)/$$file; \
+	done
 	@diff constraints/tech.sdc $(TECH)/tech.sdc || { \
 	  echo "constraints/tech.sdc differs from the set-up derived from the installed kit, $(TECH)/tech.sdc (diff above)."; \
 	  echo "If the change is meant, copy the derived file over it and commit it."; \
@@ -223,6 +227,13 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "make signoff: SIGNOFF PASS and every own check passed ($(OWN_CHECKS))"
+
+# The release bars on the build that make signoff left, once its record
+# (runs/signoff.csv) is in the checkout: every check, nothing open.
+release:
+	@mkdir -p $(LOGS)
+	$(SIGNOFF) --release --out build/signoff_release 2>&1 | tee $(LOGS)/signoff_release.log
+	grep -q '^SIGNOFF PASS' $(LOGS)/signoff_release.log
 
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
