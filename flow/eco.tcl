@@ -52,8 +52,14 @@ foreach net [$block getNets] {
 }
 
 # repair
+# On the routed block the extracted slews and loads are known, so only
+# their limits are repaired here. The wire-length rule of the earlier
+# stages is left out: in run 109 it split one routed 22 fF net from a
+# BUFx10 to a level-0 bank's chip enable (+50 ps of setup) with a BUFx2 and
+# a BUFx3, placed without regard to timing, and that path came out of the
+# ECO at -38.5 ps with a 98 ps transition.
 global_route -start_incremental
-repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 5
 free_scan_enable
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $utilization_ceiling
