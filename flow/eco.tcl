@@ -58,10 +58,14 @@ foreach net [$block getNets] {
 # BUFx10 to a level-0 bank's chip enable (+50 ps of setup) with a BUFx2 and
 # a BUFx3, placed without regard to timing, and that path came out of the
 # ECO at -38.5 ps with a 98 ps transition.
+# scan_en is freed for the slew repair as well as for hold: the resizer
+# leaves a constant net alone, and in run 109 three clock-gate test pins on
+# the enable tree came out of the routed block at 82.8 to 83.1 ps, over the
+# 80 ps limit that sign-off holds in both modes.
 global_route -start_incremental
+free_scan_enable
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 5
-free_scan_enable
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $utilization_ceiling
 hold_scan_enable
 
