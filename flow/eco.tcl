@@ -18,6 +18,13 @@ set block [ord::get_db_block]
 # Sign-off's SPEF of this database is read where ECO_SPEF_DIR names it,
 # otherwise the fill stage's own extraction. Extracting here would drop
 # the router's patches from the database that this stage writes.
+# The placement estimate comes first: the SPEF then overrides it on every
+# routed net, and the resizer estimates each net that it creates from
+# placement. Without it the resizer had no source for those nets, and in
+# run 109 it took a BUFx2 as strong enough for a long net (-38.5 ps once
+# routed) and for seven clock-gate test pins (112 ps once routed). The
+# timing before the repair must read as the SPEF alone gives it.
+estimate_parasitics -placement
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 foreach corner {slow fast} file {SS.spef FF.spef} {
   set spef [expr {$spef_dir ne "" ? "$spef_dir/$file" : "$build_dir/6_final.spef"}]
