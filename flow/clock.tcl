@@ -458,7 +458,10 @@ load_constraints
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $synth_dont_use]
 estimate_parasitics -placement
+# scan_en is freed for the slew repair, as at placement (flow/setup.tcl).
+free_scan_enable
 repair_design -max_wire_length $max_wire_length
+hold_scan_enable
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 detailed_placement
 

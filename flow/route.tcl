@@ -24,9 +24,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # Extracted parasitics of the routed block read slews up to a third over
 # these estimates (run 101: 151 pins over the limit after routing, none
-# here), so the repair keeps a margin.
+# here), so the repair keeps a margin. scan_en is freed for it: held
+# constant here in run 109, its tree was last repaired on placement
+# estimates, and three clock-gate test pins came out of the routed block
+# at 82.8 to 83.1 ps at SS, over the 80 ps limit.
+free_scan_enable
 repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin \
   -cap_margin $route_cap_margin
+hold_scan_enable
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
