@@ -150,7 +150,7 @@ Scan
 ----
 
 Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 5
-hold 1,128 flops each and chain 6 holds 1,123, all on ``clk_core``, and
+hold 1,144 flops each and chain 6 holds 1,140, all on ``clk_core``, and
 chain 7 holds the 56 flops of ``clk_reg``. They shift at 100 MHz with
 ``scan_en`` high. ``scan_en`` also opens every clock gate, and it must be 0
 in ``func``. In ``shift`` it is timed like a scan input, from the mean

@@ -650,6 +650,15 @@ four banks, the two lane channels and an input strip of about 28 um, and
 both rules of the Floorplan section agree on W = 225 um. The layouts of
 this document's runs still use W = 222 um.
 
+One RTL change came after freeze, for a failing test: the review run's
+16-draw case held 14 draws at most (Design review of hzc, Tests added at
+layout closure). The input queue grew from eight to nine words and counts
+the walker's take of the same cycle when it raises ``prim_ready``
+(commit f99c765, Ordering above). The scan flops went from 7,947 to 8,060
+(the new entry keeps only the word bits that the walker reads, and each
+pointer gained a bit), and the fill after scan at W = 225 um rose from
+52.0% to 52.1% (run 109), inside the floorplan check's band.
+
 Sizes and margins
 -----------------
 

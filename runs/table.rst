@@ -172,3 +172,12 @@ Runs 105 to 108 are judged like run 101, with sign-off's cell area.
      - 0
      - 0
      - 7,586
+   * - 109 input queue to GDS
+     - f99c765
+     - GDS and views, whole sign-off (FAIL: three clock-gate test pins at 83 ps)
+     - +10.5
+     - 0.000
+     - +7.5
+     - 0
+     - 0
+     - 7,553
