@@ -23,7 +23,11 @@ set block [ord::get_db_block]
 # placement. Without it the resizer had no source for those nets, and in
 # run 109 it took a BUFx2 as strong enough for a long net (-38.5 ps once
 # routed) and for seven clock-gate test pins (112 ps once routed). The
-# timing before the repair must read as the SPEF alone gives it.
+# timing before the repair must read as the SPEF alone gives it. The
+# fillers go first: once estimated, each edit of the database marks nets
+# for a new estimate, and the resizer refuses to start with any so marked
+# (EST-0104, run 110).
+remove_fillers
 estimate_parasitics -placement
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 foreach corner {slow fast} file {SS.spef FF.spef} {
@@ -40,7 +44,6 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # cells and pins before the repair
-remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] \
