@@ -97,7 +97,5 @@ and at global route now frees ``scan_en`` too (cfba31f), so the enable
 tree is repaired on global-route parasitics with the routing stage's 25%
 margin, as every other net is, and reaches the ECO within its limits.
 
-The databases of this run are not kept. Both fixes were then taken from a
-clean checkout through ``make signoff RECORD=--record`` at eight threads,
-side by side: a810ba7 alone as run 110, and cfba31f (both fixes) as run
-111.
+The databases of this run are not kept. Both fixes went on from a clean
+checkout (run 110).
