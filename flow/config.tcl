@@ -125,7 +125,12 @@ set route_slew_margin 25
 set route_cap_margin 10
 set route_setup_margin 15
 set eco_slew_margin 10
-set eco_setup_margin 5
+# The ECO's setup repair works on the extracted block, so its margin is
+# what sign-off keeps. At 5 ps it found nothing to repair and the block
+# closed at +7.9 ps (run 111), thinner than run 106; at 20 ps it swapped
+# the threshold of 20 cells on the stage-3 forwarding paths, added two
+# buffers and reached +21.1 ps after routing (run 112).
+set eco_setup_margin 20
 # Repair brings SLVT cells, and the filler needs cells of each threshold.
 set fill_cells {}
 foreach flavour {L SL} {
