@@ -165,8 +165,9 @@ Power
 The block's supply pins are its M9 straps, 1.6 um wide at a 10.8 um pitch
 for each net, running north to south over the L. The raster engine's grid
 should join every one of them. The static drop inside the block is held to
-2% per rail, measured from those pins. The raster engine's grid drop adds
-to it and must fit in the chip's own share.
+2% per rail, measured from those pins; run 112 reads 1.21% on VDD and
+1.28% on VSS, so the block uses about 64% of its limit. The raster
+engine's grid drop adds to it and must fit in the chip's own share.
 
 The macro power that the drop is judged with is the kit's SRAM views'
 power for the workload (about 3.1 mW a macro) plus the specification's

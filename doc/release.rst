@@ -1,35 +1,48 @@
 Release notes of hzc
 ====================
 
-Release 1.0 is not made. The block's layout at the frozen outline passes
-every layout, timing, power and hand-off check, but sign-off stays open on
-one failing testbench case, so the block is not signed off and
-``signoff run signoff/hzc.toml --release`` does not pass.
+Release 1.0 is signed off. Run 112 is one ``make signoff`` at eight
+threads from a clean checkout of commit 3b284bf: ``signoff run
+signoff/hzc.toml`` said SIGNOFF PASS, and every own check passed in the
+same invocation. Its figures were recorded in ``runs/signoff.csv``
+(commit f46cd59), and ``signoff run signoff/hzc.toml --release`` then
+passed on the same build, with nothing open (``make release``).
 
-What the hand-off contains
---------------------------
+What the release contains
+-------------------------
 
 ``make views`` builds the hand-off into ``build/hzc/handoff`` from a clean
 checkout, and ``make signoff`` builds it and then runs sign-off and every
-own check. The views are those of "Integration of hzc", Hand-off views: the
-GDS, the abstract LEF, timing models at SS (with the aging derate), FF and
-TT, the netlist, the SPEF, the SDC of ``func`` and ``shift``, and the
-technology set-up with its script. The abstract and the three timing models
-are also committed in ``views/``. The views come from run 108, a
-``make signoff`` from a clean checkout of commit 963721f, and equal those
-of run 107. That run's sign-off said SIGNOFF OPEN with 25 checks passed,
-and every own check passed.
+own check. The views are those of "Integration of hzc", Hand-off views:
+
+* the GDS of the block (build only),
+* the abstract LEF, an L-shaped obstruction with the notch free on every
+  layer (``views/hzc.lef``),
+* timing models at SS 0.63 V 100 C with the 6% aging derate, for
+  chip-level setup, at FF 0.77 V 0 C with no aging credit, for chip-level
+  hold, and at TT for reference (``views/hzc_slow.lib``,
+  ``views/hzc_fast.lib``, ``views/hzc_typical.lib``),
+* the netlist after the ECO with its eight scan chains, and the SPEF of
+  the routed block (build only),
+* the SDC of ``func`` and ``shift``, and the technology set-up
+  (``tech.sdc``) with the script that derives it from the installed kit.
+
+The committed views are those that run 112 rebuilt: sign-off's rebuilt
+check held them equal.
 
 Figures against the targets
 ---------------------------
 
-The README's target table gives every figure with its run. In short, at
-W = 225 um: setup +11.2 ps at SS and hold +9.9 ps at FF in ``func``, shift
-setup +400.9 ps with ``scan_en`` timed, no data pin over 80 ps and no clock
-pin over 50 ps, 62.2 ps of clock skew at SS, 91.5% of the upper clock wire
-on M5 and M6, 2.8% SLVT, a static drop of 1.19% on VDD and 1.22% on VSS,
-no routing or DRC violation, LVS clean, and 56.0 mW of workload power (an
-estimate, since the SRAM views are typical only).
+The README's target table gives every figure with its source; all are from
+run 112. In short, at W = 225 um (37,969 um2): the bench sustains 1.0 test
+and 0.5 update per lane and cycle and holds 16 draws with the 17th waiting;
+coverage is 100% of lines and branches, and 28 of 30 and 19 of 20 mutants
+are caught; setup +21.1 ps at SS and hold +8.1 ps at FF in ``func``, shift
+setup +395.8 ps with ``scan_en`` timed; no data pin over 80 ps (worst
+72.9 ps) and no clock pin over 50 ps (worst 27.0 ps); 62.2 ps of clock
+skew at SS; 92.3% of the upper clock wire on M5 and M6; 3.1% SLVT; a
+static drop of 1.21% on VDD and 1.28% on VSS; no routing or DRC violation,
+LVS clean; 24 of 24 gate-level runs pass; 56.0 mW of workload power.
 
 What stays open
 ---------------
@@ -40,19 +53,16 @@ What stays open
 
    * - item
      - reason
-   * - bench, review run
-     - the 16-draw case reaches 14 held draws (Design review of hzc, Tests
-       added at layout closure). It needs a change of the design or of the
-       specification's bound of 16, which this release does not make.
-   * - coverage, mutants, gate-level simulation
-     - sign-off measures them only when every bench run passes. With the
-       one failing check off in a scratch copy, coverage was 100% of lines
-       and branches and 28 of 30 and 19 of 20 mutants were caught, and
-       every other run passed on both netlists.
    * - three mutants
-     - caught by the white-box bench only, which sign-off does not count
+     - no port shows them in any cycle. The white-box bench catches all
+       three (Design review of hzc, Tests added at layout closure), but
+       sign-off's mutant count does not see it and lists them as
+       survivors.
    * - ``LANES = 8``
-     - specified, not built
+     - specified, not built, so its cell count is an estimate
    * - macro power
      - the kit's SRAM views are placeholders, so drop and power are
        estimates
+   * - port budgets
+     - the mode SDCs read the sign-off command's SDC helper, which the
+       integration flow has to provide

@@ -14,7 +14,8 @@ at either corner. Run 101 is judged like run 009, and its area is the
 final report's, fill left out. Run 102 was judged for timing and
 routing only, and its area was not reported. Run 103 judged only the
 static drop. Run 104 gives the ECO session's own figures after extraction.
-Runs 105 to 108 are judged like run 101, with sign-off's cell area.
+Runs 105 to 111 are judged like run 101, with sign-off's cell area; run
+110 gives the fill stage's extracted figures before its ECO stopped.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +179,33 @@ Runs 105 to 108 are judged like run 101, with sign-off's cell area.
      - +10.5
      - 0.000
      - +7.5
+     - 0
+     - 0
+     - 7,553
+   * - 110 scan_en repair, clean checkouts
+     - f99c765
+     - ECO stopped with EST-0104 (both variants)
+     - +8.0 (before ECO)
+     - 0.000
+     - -0.5 (before ECO)
+     - 0
+     - 0
+     - not reported
+   * - 111 clean checkout, release 1.0
+     - f99c765
+     - ``make signoff``: SIGNOFF PASS, every own check passes; release run passes
+     - +7.9
+     - 0.000
+     - +8.1
+     - 0
+     - 0
+     - 7,552
+   * - 112 ECO setup margin, release 1.0
+     - f99c765
+     - ``make signoff``: SIGNOFF PASS, every own check passes; release run passes
+     - +21.1
+     - 0.000
+     - +8.1
      - 0
      - 0
      - 7,553
