@@ -188,7 +188,7 @@ walker reserves a mask queue place before it issues and the pipeline never
 stalls behind the mask port.
 
 The input queue now counts the walker's take of the same cycle when it
-raises ``prim_ready``, and holds nine words (plan, Ordering). While one
+raises ``prim_ready``, and holds nine words (Plan of hzc, Ordering). While one
 block issues a cycle it keeps seven, and the run prints
 ``FIGURE draws_held_peak 16``: the scoreboard's own hold, not the queue,
 stops the input, every mask matches the model and no 17th draw is taken.

@@ -180,7 +180,9 @@ Hand-off views
 --------------
 
 ``make views`` builds the hand-off into ``build/hzc/handoff`` from a clean
-checkout:
+checkout. Release 1.0 is run 112, one ``make signoff`` from a clean
+checkout of commit 3b284bf with its record at f46cd59 (Release notes of
+hzc), and the views committed in ``views/`` are the ones that it built:
 
 .. list-table::
    :header-rows: 1

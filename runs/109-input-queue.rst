@@ -4,7 +4,7 @@
 The review run's 16-draw case held 14 draws at most on the 8-entry input
 queue (Design review of hzc, Tests added at layout closure). The queue now
 holds nine words and counts the walker's take of the same cycle when it
-raises ``prim_ready`` (RTL f99c765, plan Ordering). In scratch runs of the
+raises ``prim_ready`` (RTL f99c765, Plan of hzc, Ordering). In scratch runs of the
 review bench the peak was 14 before, 15 with either part alone and 16 with
 both. Every bench run passed on the RTL, the scoreboard model passed with
 the same ``prim_ready`` rule, and sign-off's bench, coverage and mutant

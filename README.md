@@ -57,16 +57,16 @@ Closed, with the run that shows it:
 * The interface, the specification with its floorplan and clocking, the
   design review table and the integration notes (doc/).
 * The Murphi models of the scoreboard and the pipeline pass, and each
-  catches its seeded faults (`make model`, doc/models.rst).
+  catches its seeded faults (`make model`, Protocol models).
 * RTL freeze at 453a989, with one change after it for a failing test:
   the input queue of nine words that lets 16 draws be held (f99c765,
-  doc/plan.rst, RTL freeze).
+  Plan of hzc, RTL freeze).
 * Sign-off, run 112: every check of `signoff run signoff/hzc.toml`, the
   bench with its 16-draw case, coverage, mutants and gate-level
   simulation included, and the release run.
 * The layout at the frozen outline W = 225 um, through the designed clock
   tree, routing, the scripted ECO stage, fill, GDS and the views (run 112).
-* `scan_en` is timed in `shift` (doc/plan.rst, Scan), and its buffer tree
+* `scan_en` is timed in `shift` (Plan of hzc, Scan), and its buffer tree
   is slew-repaired at every stage (run 110).
 * The technology set-up is derived from the kit by one script, which
   refuses a setting that would loosen the kit (`make tech`, `make
@@ -85,7 +85,7 @@ Open:
   bench, which sign-off's mutant count does not see, so sign-off still
   lists them as survivors.
 * `LANES = 8` is specified but not built, so its cell count is an estimate
-  (doc/plan.rst, Units).
+  (Plan of hzc, Units).
 * The macro power in the drop and power figures is the kit's placeholder
   views' power plus the specification's figures, so both are estimates.
 * The mode SDCs read the sign-off command's SDC helper for the port
