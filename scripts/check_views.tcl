@@ -3,6 +3,8 @@
 # Usage: CORNER=slow openroad -no_init -exit scripts/check_views.tcl
 # VIEW names another Liberty file than the corner's built model. The exit
 # status is 1 when a figure is off by more than 1% or 1 ps.
+# VIEW_MODE=shift checks the shift model against the shift SDC, with the
+# scan ports too, and CHECK_AREA=1 holds the model's area to the L.
 
 source flow/config.tcl
 if {[info exists ::env(STAGE_DIR)]} {
@@ -10,6 +12,9 @@ if {[info exists ::env(STAGE_DIR)]} {
 }
 set corner $::env(CORNER)
 set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "$build_dir/views/hzc_$corner.lib"}]
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne "func" && ![info exists ::env(VIEW)]} {
+  set view $build_dir/views/hzc_$::env(VIEW_MODE)_$corner.lib
+}
 source scripts/corner_timing.tcl
 
 set failures {}
@@ -72,10 +77,45 @@ set groups {
   mask_bits  output clk_core
   reg_ack    output clk_reg
 }
+# scan ports in shift
+# Chains 0 to 6 are on clk_core and chain 7 on clk_reg, and scan_en reaches
+# flops of both clocks. scan_en is timed against one clock at a time, as
+# the model's arcs are written, since with both delays set the register
+# clock launches it into the clk_core flops under the crossing bound.
+set patterns {}
+set alone {}
+if {$view_mode eq "shift"} {
+  set core_chains {0 1 2 3 4 5 6}
+  lappend groups \
+    scan_en_core  input  clk_core \
+    scan_en_reg   input  clk_reg \
+    scan_in_core  input  clk_core \
+    scan_in_reg   input  clk_reg \
+    scan_out_core output clk_core \
+    scan_out_reg  output clk_reg
+  set patterns [dict create \
+    scan_en_core  scan_en \
+    scan_en_reg   scan_en \
+    scan_in_core  [lmap chain $core_chains { string cat scan_in\[ $chain \] }] \
+    scan_in_reg   {scan_in[7]} \
+    scan_out_core [lmap chain $core_chains { string cat scan_out\[ $chain \] }] \
+    scan_out_reg  {scan_out[7]}]
+  set alone {scan_en_core scan_en_reg}
+}
+
+proc group_ports {group} {
+  if {[dict exists $::patterns $group]} {
+    return [get_ports [dict get $::patterns $group]]
+  }
+  get_ports $group*
+}
+
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 foreach {group direction clock} $groups {
-  set_${direction}_delay 0 -clock $clock [get_ports $group*]
+  if {$group ni $alone} {
+    set_${direction}_delay 0 -clock $clock [group_ports $group]
+  }
 }
 
 proc transition {mark} {
@@ -129,8 +169,15 @@ proc port_figures {port direction clock} {
 proc own_figures {} {
   set figures {}
   foreach {group direction clock} $::groups {
-    foreach port [get_ports $group*] {
-      dict set figures [get_full_name $port] [port_figures [get_full_name $port] $direction $clock]
+    set alone [expr {$group in $::alone}]
+    if {$alone} {
+      set_${direction}_delay 0 -clock $clock [group_ports $group]
+    }
+    foreach port [group_ports $group] {
+      dict set figures [get_full_name $port] $clock [port_figures [get_full_name $port] $direction $clock]
+    }
+    if {$alone} {
+      unset_${direction}_delay -clock $clock [group_ports $group]
     }
   }
   return $figures
@@ -174,10 +221,10 @@ proc compare {figures} {
       set largest_ps 0.0
       set ports 0
       set missing {}
-      foreach port [get_ports $group*] {
+      foreach port [group_ports $group] {
         set name [get_full_name $port]
         set model_kind [expr {$direction eq "input" ? $kind : "output"}]
-        set own_arcs [expr {[dict exists $figures $name $kind] ? [dict get $figures $name $kind] : {}}]
+        set own_arcs [expr {[dict exists $figures $name $clock $kind] ? [dict get $figures $name $clock $kind] : {}}]
         foreach rise_fall {rise fall} {
           set own [expr {[dict exists $own_arcs $rise_fall] ? [dict get $own_arcs $rise_fall] : ""}]
           set modelled [model_figure $name $clock $model_kind $rise_fall]
@@ -244,6 +291,31 @@ if {$corner eq "slow"} {
     }
   }
   verdict derate $carried "model less the block without derates, worst ports (ps): [join $shifts {, }]"
+}
+
+# footprint area
+# The model must give the L, the die polygon, which must equal the bounding
+# box less the notch of the settings.
+if {[info exists ::env(CHECK_AREA)] && $::env(CHECK_AREA)} {
+  set footprint_only 1
+  source scripts/model_area.tcl
+  set footprint [footprint_area]
+  set outline [expr {$die_width * $die_height - $notch_width * $notch_height}]
+  set stream [open $view]
+  set modelled ""
+  set in_cell 0
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*cell\s*\(} $line]} {
+      set in_cell 1
+    }
+    if {$in_cell && $modelled eq "" && [regexp {^\s*area\s*:\s*([-0-9.eE+]+)} $line -> modelled]} {
+      break
+    }
+  }
+  close $stream
+  set ok [expr {$modelled ne "" && abs($modelled - $footprint) < 0.01 && abs($footprint - $outline) < 0.01}]
+  verdict area $ok [format "model %s um2, die polygon %.3f um2, box less notch %.3f um2" \
+    [expr {$modelled eq "" ? "none" : $modelled}] $footprint $outline]
 }
 
 if {[llength $failures] > 0} {

@@ -1,6 +1,7 @@
 # Timing of the routed block at one corner, for its timing model and the
 # model's check. Needs the settings, build_dir and corner, and tech_flow
-# where the build folder is not build/hzc.
+# where the build folder is not build/hzc. VIEW_MODE=shift reads the shift
+# SDC in place of the functional one.
 
 set tags {slow SS typical TT fast FF}
 if {![dict exists $tags $corner]} {
@@ -33,7 +34,11 @@ foreach command $port_commands {
   rename $command sdc_$command
   proc $command {args} {}
 }
-read_sdc constraints/func.sdc
+set view_mode func
+if {[info exists ::env(VIEW_MODE)]} {
+  set view_mode $::env(VIEW_MODE)
+}
+read_sdc constraints/$view_mode.sdc
 foreach command $port_commands {
   rename $command {}
   rename sdc_$command $command
