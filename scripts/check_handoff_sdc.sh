@@ -1,5 +1,5 @@
 #!/bin/bash
-# Every hand-off SDC against sign-off's slacks, one sta session each
+# Every hand-off SDC against sign-off's slacks, one sta run each
 #   [STAGE_DIR=build/hzc] [SIGNOFF_DIR=build/signoff_full] bash scripts/check_handoff_sdc.sh
 cd "$(dirname "$0")/.."
 build=${STAGE_DIR:-build/hzc}

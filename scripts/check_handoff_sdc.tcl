@@ -85,7 +85,7 @@ while {[gets $stream line] >= 0} {
     fail "$sdc:$number reads $argument"
   }
   if {[regexp {/opt/|at_mean_arrival|mean_clock_arrival|clock_arrival::} $line]} {
-    fail "$sdc:$number names the sign-off helper: $line"
+    fail "$sdc:$number names the clock arrival procedures of sign-off: $line"
   }
 }
 close $stream

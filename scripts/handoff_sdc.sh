@@ -1,5 +1,5 @@
 #!/bin/bash
-# Hand-off SDCs of both modes at every corner, one session each
+# Hand-off SDCs of both modes at every corner, one openroad run each
 #   [STAGE_DIR=build/hzc] [THREADS=4] bash scripts/handoff_sdc.sh
 cd "$(dirname "$0")/.."
 build=${STAGE_DIR:-build/hzc}

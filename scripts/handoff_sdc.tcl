@@ -21,9 +21,9 @@ set source_sdc constraints/$mode.sdc
 set_thread_count $threads
 
 # routed block at this corner alone
-# Sign-off times each corner in a session of its own, and the helper picks
-# the register nearest the mean arrival of the corners loaded, so the
-# session loads exactly one.
+# Sign-off times each corner in an openroad run of its own, and
+# at_mean_arrival picks the register nearest the mean arrival over the
+# corners loaded, so this run loads exactly one.
 source $platform_dir/liberty_suppressions.tcl
 foreach lib [string map [list _SS_ _${tag}_] $libs(slow)] {
   read_liberty $lib

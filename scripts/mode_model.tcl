@@ -1,7 +1,7 @@
 # Timing model of the routed block in one mode at one corner
 #   VIEW_MODE=shift VIEW_CORNER=slow [STAGE_DIR=build/hzc] \
 #     openroad -no_init -no_splash -exit scripts/mode_model.tcl
-# One session a corner, as for the functional models in flow/finish.tcl.
+# One run a corner, as flow/finish.tcl does for the functional models.
 
 source flow/config.tcl
 set tech_flow $build_dir/tech/tech_flow.tcl

@@ -1,6 +1,6 @@
 # Footprint area of the block into its timing models
 #   [STAGE_DIR=build/hzc] [MODELS="a.lib b.lib"] openroad -no_init -no_splash -exit scripts/model_area.tcl
-# A session that has the block loaded may set models and source it.
+# A script that has the block loaded may set models and source this file.
 
 # write_timing_model gives the cell the sum of its instances' areas. The
 # raster engine reserves the L itself for the block, so the model takes the

@@ -1,7 +1,7 @@
 #!/bin/bash
 # The hand-off SDC check must pass the built func SDC at the slow corner and
 # reject a copy with one port budget 5 ps off and the release 1.0 SDC, which
-# reads the sign-off helper.
+# sources the sign-off command's SDC file.
 cd "$(dirname "$0")/.."
 build=${STAGE_DIR:-build/hzc}
 cases=build/tests/handoff_sdc_bad
@@ -19,12 +19,12 @@ if ! check "$build/handoff/func_slow.sdc" "$logs/check_handoff_sdc_good.log"; th
 fi
 tclsh tests/cases/handoff_sdc_bad/make_case.tcl "$build/handoff/func_slow.sdc" "$cases/budget.sdc" || exit 1
 cp "$build/handoff/tech.sdc" "$cases/tech.sdc"
-cp constraints/func.sdc "$cases/helper.sdc"
+cp constraints/func.sdc "$cases/release.sdc"
 
 passed=0
 failed=0
 for item in "budget:^func +SS +port setup .* FAIL" \
-            "helper:^check_handoff_sdc: FAIL .*reads /opt/signoff/sdc.tcl"; do
+            "release:^check_handoff_sdc: FAIL .*reads /opt/signoff/sdc.tcl"; do
   name=${item%%:*}
   log=$logs/check_handoff_sdc_bad_$name.log
   if check "$cases/$name.sdc" "$log"; then
