@@ -245,6 +245,10 @@ ci:
 	$(MAKE) check-derates
 	$(MAKE) test-tech
 	$(MAKE) test-whitebox
+	$(MAKE) eco1-src
+	$(SIGNOFF_ECO1) --only lock,design,bench --out build/signoff/ci_eco1
 
 clean:
 	rm -rf $(BUILD)
+
+include eco/eco1.mk

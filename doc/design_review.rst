@@ -218,3 +218,78 @@ The white-box bench (``tests/whitebox``) reaches into the design, which
 the sign-off bench may not, so sign-off's mutant count does not see it.
 ``make test-whitebox`` runs it on the RTL, where it must pass, and on a
 copy of the RTL with each mutant, where it must fail. All three are caught.
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (``SURVIVOR_LIMIT``, ECO 1 of hzc) was reviewed before its
+patch was written, by a reviewer who had no part in it and read the
+requirements, the released interface and the plan. Every finding came with
+a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 41 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Release 1.0's ``registers`` run writes random data to every address
+       from 0x06 to 0xFF and reads each back expecting 0. With a read/write
+       register at 0x06 the read returns the written bits [10:0], so the
+       run fails, and no register at 0x06 can pass it. The plan claimed that
+       release 1.0's bench passes unchanged.
+     - high
+     - The plan and the release notes say that the unchanged bench passes
+       but for the read-back of 0x06. The patched bench starts those loops
+       at 0x07 and checks 0x06 as the new register.
+     - ``make eco1-release-bench`` (eleven runs pass, ``registers`` fails
+       on 0x06 only); patched bench ``registers``
+   * - E2
+     - With ``rst_core_n`` held low, a write of 3 was acknowledged by the
+       crossing, which answers through a core reset, and the reset then set
+       the limit to 1,024: an acknowledged write was lost, and the port had
+       accepted a transfer while the logic behind it was in reset.
+     - medium
+     - A write is neither taken nor acknowledged while the core is in
+       reset. It waits, and is acknowledged within seven ``clk_reg`` cycles
+       after the core leaves reset. The interface says that this is the one
+       request that waits for a reset.
+     - patched bench ``resets``
+   * - E3
+     - The specification counted in ``SPILL_COUNT`` every primitive that
+       finds the limit reached. With a limit of 0, an EQUAL primitive with a
+       nonzero mask and a LESS primitive with a zero mask gave 2 by that
+       sentence and 0 by the register table.
+     - low
+     - "A primitive that would be stored but finds the limit reached".
+     - patched bench ``spill``
+   * - E4
+     - The reset table said that a register reset leaves
+       ``SURVIVOR_LIMIT`` unchanged, while the text below it let a write
+       that the reset ends take effect. A bench written from the table
+       would expect the old value.
+     - low
+     - The table says that the register reset does not reset the limit and
+       that a write it ends may or may not take effect.
+     - patched bench ``resets``
+   * - E5
+     - The new flops join the scan chains, so chain 2 grows by 22 flops and
+       chain 7 from 56 to 78. The scan shift check read release 1.0's chain
+       table and would fail on the ECO's database.
+     - low
+     - The ECO stage traces every chain from its scan input and writes its
+       own table, which the scan shift check of the ECO reads.
+     - ``make eco1-checks`` (scan shift)
+   * - E6
+     - A bound on added cells made of the synthesized patch plus the repair
+       buffers of the same run can never fail: 3,000 repair buffers raise
+       the bound by 3,000.
+     - low
+     - The bound is a number in ``signoff/hzc_eco1.toml``, set before the
+       first full run from the patch's size and a fixed allowance for
+       repair.
+     - sign-off ``goals`` on ``hzc_eco1``

@@ -73,6 +73,14 @@ foreach net [$block getNets] {
 # the enable tree came out of the routed block at 82.8 to 83.1 ps, over the
 # 80 ps limit that sign-off holds in both modes.
 global_route -start_incremental
+
+# functional patch of a later ECO, where one is named
+# It runs inside the incremental route and before the repair, so that its
+# nets are routed again and repaired with the rest.
+if {[info exists ::env(ECO_PATCH)]} {
+  source $::env(ECO_PATCH)
+}
+
 free_scan_enable
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 5

@@ -1,0 +1,371 @@
+# ECO 1 patch on release 1.0's routed database
+#
+# Sourced by flow/eco.tcl (ECO_PATCH) once the incremental global route has
+# started and before the repair, so that every net touched here is routed
+# again with the repair's nets. It reads the edits that eco/cone_patch.py
+# found ($build_dir/patch.txt), places the new cells beside what they
+# connect to, clocks and scans the new flops, removes the gates that drive
+# nothing any more, and writes the new chain table.
+
+set db [ord::get_db]
+set patch_cells {}
+set patch_flops {}
+
+# Database names of cells and inner nets escape the brackets of bus bits,
+# and those of port nets don't.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_net {name} {
+  foreach candidate [list [db_name $name] $name] {
+    set net [$::block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  error "ECO 1: no net $name"
+}
+
+proc find_inst {name} {
+  foreach candidate [list [db_name $name] $name] {
+    set inst [$::block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "ECO 1: no instance $name"
+}
+
+# start cells
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] 1
+}
+
+# edits
+set scan_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set stream [open $build_dir/patch.txt]
+foreach line [split [read $stream] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign [split $line] command first second third
+  switch $command {
+    create_net {
+      odb::dbNet_create $block $first
+    }
+    create_cell {
+      lappend patch_cells [odb::dbInst_create $block [$db findMaster $second] $first]
+    }
+    create_flop {
+      # Every flop is a scan flop, as the scan stage made them.
+      set flop [odb::dbInst_create $block $scan_master [db_name $first]]
+      lappend patch_cells $flop
+      lappend patch_flops $flop
+    }
+    connect {
+      set iterm [[find_inst $first] findITerm $second]
+      if {$iterm eq "NULL"} {
+        error "ECO 1: no pin $first/$second"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect [find_net $third]
+    }
+    clock {
+      dict set flop_clock [db_name $first] $second
+    }
+    default {
+      error "ECO 1: unknown edit $line"
+    }
+  }
+}
+close $stream
+puts "ECO 1: [llength $patch_cells] cells added, [llength $patch_flops] of them flops"
+
+# gates that drive nothing
+# A start gate whose every output lost its loads is removed, and so on
+# backwards. Flops, macros, clock cells, ties and physical cells stay.
+proc is_sweepable {inst} {
+  set master [$inst getMaster]
+  if {![dict exists $::start_cells [$inst getName]] || [$master isFiller] || [$master isBlock]
+      || [$master isEndCap]} {
+    return 0
+  }
+  set name [$master getName]
+  if {[string match *DFF* $name] || [string match SDF* $name] || [string match ICG* $name]
+      || [string match TAP* $name] || [string match TIE* $name]} {
+    return 0
+  }
+  if {[string match clock_* [$inst getName]]} {
+    return 0
+  }
+  return 1
+}
+set removed {}
+set changed_nets {}
+set more 1
+while {$more} {
+  set more 0
+  foreach inst [$block getInsts] {
+    if {![is_sweepable $inst]} {
+      continue
+    }
+    set loaded 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        set loaded 1
+      }
+    }
+    if {$outputs == 0 || $loaded} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] 1
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    set more 1
+  }
+}
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "ECO 1: [llength $removed] gates removed"
+set stream [open $reports/eco1_removed.txt w]
+puts $stream [join [lsort $removed] \n]
+close $stream
+
+# places
+# Each new cell goes to the mean place of the start cells that it connects
+# to, then to that of all its neighbours, a few rounds, so that a chain of
+# new gates spreads between its ends. The legalizer then finds free sites
+# with every start cell locked.
+proc neighbours {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer ne $inst && [$peer getPlacementStatus] ne "NONE"} {
+        lappend points [$peer getLocation]
+      }
+    }
+  }
+  return $points
+}
+foreach round {1 2 3 4} {
+  foreach inst $patch_cells {
+    set points [neighbours $inst]
+    if {$points eq {}} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      lassign $point x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $patch_cells {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    error "ECO 1: [$inst getName] connects to nothing placed"
+  }
+}
+
+# scan paths
+# The scan successor of a net is the first scan input or scan output port
+# that it reaches through buffers and inverters, with the inverters counted.
+proc scan_successor {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [list $iterm 0]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list $bterm 0]
+    }
+  }
+  if {$depth > 40} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match INV* $master])} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set found [scan_successor [$output getNet] [expr {$depth + 1}]]
+        if {$found ne {}} {
+          return [list [lindex $found 0] [expr {[lindex $found 1] + [string match INV* $master]}]]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# clock and scan of the new flops
+# Each new flop takes its clock from the nearest flop of the same clock
+# whose clock pin is not behind a clock gate, that is from a leaf buffer of
+# the ungated tree, and its scan enable from the same flop. It goes into
+# that flop's chain just ahead of the flop's scan successor.
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+proc clock_root {net} {
+  while {1} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+set start_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq [$scan_master getName] && [lsearch -exact $patch_flops $inst] < 0} {
+    dict lappend start_flops [clock_root [[$inst findITerm CLK] getNet]] $inst
+  }
+}
+foreach flop $patch_flops {
+  set clock [dict get $flop_clock [$flop getName]]
+  set ranked {}
+  foreach inst [dict get $start_flops $clock] {
+    lappend ranked [list [distance $inst $flop] $inst]
+  }
+  set successor {}
+  foreach pair [lsort -integer -index 0 $ranked] {
+    set nearest [lindex $pair 1]
+    set successor [scan_successor [[$nearest findITerm QN] getNet]]
+    if {$successor ne {} && [string match *dbITerm* [lindex $successor 0]]} {
+      break
+    }
+  }
+  [$flop findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
+  set next [lindex $successor 0]
+  set path [$next getNet]
+  $next disconnect
+  $next connect [[$flop findITerm QN] getNet]
+  [$flop findITerm SI] connect $path
+  dict set changed_nets [$path getName] 1
+  puts "ECO 1: [$flop getName] on $clock after [$nearest getName]"
+}
+
+# chain table
+# Traced from each scan input, in the form of the scan stage's table, for
+# the scan shift check.
+set stream [open $reports/scan_chains.txt w]
+puts $stream "chain flops inversions first last"
+for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+  set net [$port getNet]
+  set flops {}
+  set inversions 0
+  while {1} {
+    set found [scan_successor $net]
+    if {$found eq {}} {
+      error "ECO 1: chain $chain stops at net [$net getName]"
+    }
+    lassign $found term inverted
+    incr inversions $inverted
+    if {[string match *dbBTerm* $term]} {
+      break
+    }
+    set inst [$term getInst]
+    lappend flops [$inst getName]
+    incr inversions
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {[$term getName] ne "scan_out\[$chain\]"} {
+    error "ECO 1: chain $chain ends at [$term getName]"
+  }
+  set parity [expr {$inversions % 2 ? "odd" : "even"}]
+  puts $stream "$chain [llength $flops] $parity [lindex $flops 0] [lindex $flops end]"
+  puts "ECO 1: chain $chain has [llength $flops] flops, $parity inversions"
+}
+close $stream
+
+# The start cells are held as they are from here: the repair may buffer
+# their nets but neither resizes nor moves them.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && ![[$inst getMaster] isFiller]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# parasitics again
+# The edits mark nets for a new estimate, and the resizer refuses to start
+# with any so marked (EST-0104), so the placement estimate is made again.
+# The release's SPEF then overrides every routed net that kept its pins,
+# and the nets whose pins changed here keep the estimate, since their
+# routed wires no longer join the same pins.
+set patched_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set patched_nets $name 1
+  }
+}
+set source [open $build_dir/6_final.spef]
+set kept [open $build_dir/6_final_kept.spef w]
+set index {}
+set keep 1
+while {[gets $source line] >= 0} {
+  if {[regexp {^\*(\d+) (\S+)$} $line -> number name]} {
+    dict set index $number $name
+  } elseif {[regexp {^\*D_NET \*(\d+) } $line -> number]} {
+    set keep [expr {![dict exists $patched_nets [dict get $index $number]]}]
+  }
+  if {$keep} {
+    puts $kept $line
+  }
+  if {[string match {\*END*} $line]} {
+    set keep 1
+  }
+}
+close $source
+close $kept
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final_kept.spef
+}
+puts "ECO 1: [dict size $patched_nets] nets with new pins keep the placement estimate"
