@@ -671,8 +671,7 @@ def attempt(old, new, cells, seeds, fresh, out_path, report_path, names_path):
     old_support = support_finder(old, cells, {})
     new_support = support_finder(new, cells, alias)
     changed = sorted(key for key in new_points if key in old_points
-                     and (old_value.get(old_points[key]) != new_value.get(new_points[key])
-                          or old_support(old_points[key]) != new_support(new_points[key])))
+                     and old_value.get(old_points[key]) != new_value.get(new_points[key]))
 
     # register instances and their output nets in both netlists
     old_register = {}

@@ -324,14 +324,6 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
 }
 close $stream
 
-# The start cells are held as they are from here: the repair may buffer
-# their nets but neither resizes nor moves them.
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && ![[$inst getMaster] isFiller]} {
-    $inst setDoNotTouch 1
-  }
-}
-
 # parasitics again
 # The edits mark nets for a new estimate, and the resizer refuses to start
 # with any so marked (EST-0104), so the placement estimate is made again.
