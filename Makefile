@@ -19,7 +19,7 @@ CONSTRAINTS := $(TECH)/tech_flow.tcl $(TECH)/tech.sdc constraints/tech.sdc const
 OPENROAD := openroad -no_init -no_splash -exit
 SIGNOFF := signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
-.PHONY: all release tech test-tech test-whitebox update-views check-abstract test-abstract check-views test-views synth floorplan place cts tree route groute droute final eco gds views checks test-clock signoff early check-floorplan test-check image image-route model xcheck check-derates ci clean FORCE
+.PHONY: all signoff-checks release tech test-tech test-whitebox update-views check-abstract test-abstract check-views test-views synth floorplan place cts tree route groute droute final eco gds views checks test-clock signoff early check-floorplan test-check image image-route model xcheck check-derates ci clean FORCE
 all: place
 
 # content stamps
@@ -219,6 +219,10 @@ OWN_CHECKS := check-floorplan test-check checks test-clock test-abstract test-vi
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) views
+	$(MAKE) signoff-checks
+
+# sign-off and the own checks of a built release 1.0
+signoff-checks:
 	@failed=""; \
 	$(SIGNOFF) --out build/signoff_full $(RECORD) 2>&1 | tee $(LOGS)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || failed="$$failed sign-off"; \

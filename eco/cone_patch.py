@@ -798,10 +798,23 @@ def attempt(old, new, cells, seeds, fresh, out_path, report_path, names_path):
         if bits not in by_value or rank < by_value[bits][0]:
             by_value[bits] = (rank, net)
 
+    # A new net behind buffers stands for its source, so that the pins of one
+    # old buffer tree all want the same net and the tree is kept.
+    def source(new_net):
+        while True:
+            driver = new.driver.get(new_net)
+            if not driver or driver[0] == "port":
+                return new_net
+            master, connections = new.instances[driver[0]]
+            if cells[master]["kind"] != "logic" or \
+                    cells[master]["outputs"].get(driver[1], "").strip("() ") != "A":
+                return new_net
+            new_net = connections["A"]
+
     wants = {}
     for key in changed:
         old_net = old_points[key]
-        target = new_points[key]
+        target = source(new_points[key])
         if key.startswith("reg:"):
             wants[(old_register[key[4:]], "D")] = target
         elif key.startswith("gate:"):
@@ -871,7 +884,7 @@ def attempt(old, new, cells, seeds, fresh, out_path, report_path, names_path):
             if old_bits == new_bits and (varied(old_bits) or old_input in ("1'b0", "1'b1")) \
                     and old_support(old_input) == new_support(new_input):
                 continue
-            wants[(driver[0], pin)] = new_input
+            wants[(driver[0], pin)] = source(new_input)
             pending_nets[old_input] = level_of(old_input)
 
     # A net that now computes a new value is found under that value only.

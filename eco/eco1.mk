@@ -7,14 +7,24 @@ ECO1 := build/hzc_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := eco/rtl.patch eco/bench.patch eco/spec.patch
 ECO1_LOGS := $(ECO1)/logs
+
+# Release 1.0's database is read, never remade, from here: its build runs
+# first (make views), and its sign-off may run beside these rules, so none
+# of them names a release 1.0 target, stamp or set-up file as a
+# prerequisite.
+ECO1_START := $(BUILD)/final.odb
+ECO1_CONSTRAINTS := constraints/tech.sdc constraints/func.sdc constraints/shift.sdc
+define eco1_start
+@test -f $(ECO1_START) || { echo "ECO 1 starts from release 1.0's database: make views first"; exit 1; }
+endef
 SIGNOFF_ECO1 := signoff run -j $(THREADS) signoff/hzc_eco1.toml
 
-.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-checks eco1-release-bench release-1.1 signoff-eco1 release-eco1
+.PHONY: update-eco1-frozen update-eco1-views eco1-src eco1-synth eco1 eco1-views eco1-checks eco1-release-bench release-1.1 signoff-eco1 release-eco1
 
 # patched sources
 # design.json names its files from the project's root, so the copy's names
 # get the copy's folder in front.
-$(ECO1)/stamps/src.md5: $(ECO1_PATCHES) design.json $(wildcard rtl/*.v tb/* doc/*.rst) FORCE
+$(ECO1)/stamps/src.md5: $(ECO1_PATCHES) design.json $(wildcard rtl/*.v tb/*) doc/interface.rst FORCE
 	@mkdir -p $(@D) $(ECO1_LOGS)
 	@md5sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -51,15 +61,18 @@ ECO1_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
   $(foreach vt,LVT SLVT,$(foreach group,AO OA SIMPLE,asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
     asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   fakeram_256x128.lib fakeram_256x64.lib fakeram7_256x32.lib)
-$(ECO1)/patch.txt: $(BUILD)/final.odb $(ECO1)/1_synth.v eco/cone_patch.py eco/register_names.txt
+$(ECO1)/patch.txt: $(ECO1)/1_synth.v eco/cone_patch.py eco/register_names.txt
+	$(eco1_start)
 	python3 eco/cone_patch.py $(BUILD)/final.v $(ECO1)/1_synth.v $@ $(ECO1)/reports/cone_patch.txt \
 	  eco/register_names.txt $(ECO1_LIBERTY) 2>&1 | tee $(ECO1_LOGS)/cone_patch.log
 
 # the ECO stage: patch, repair, incremental route, fill
-$(ECO1)/final.odb: $(ECO1)/patch.txt eco/eco1.tcl flow/eco.tcl $(COMMON) $(CONSTRAINTS)
+$(ECO1)/final.odb: $(ECO1)/patch.txt eco/eco1.tcl eco/eco1_hold_places.tcl flow/eco.tcl $(COMMON) $(ECO1_CONSTRAINTS)
+	$(eco1_start)
 	cp $(BUILD)/final.odb $(ECO1)/6_final.odb
 	cp $(BUILD)/final.spef $(ECO1)/6_final.spef
-	STAGE_DIR=$(ECO1) ECO_PATCH=eco/eco1.tcl $(OPENROAD) flow/eco.tcl > $(ECO1_LOGS)/7_eco.log
+	STAGE_DIR=$(ECO1) ECO_PATCH=eco/eco1.tcl ECO_AFTER_REPAIR=eco/eco1_hold_places.tcl \
+	  $(OPENROAD) flow/eco.tcl > $(ECO1_LOGS)/7_eco.log
 	grep '^ECO' $(ECO1_LOGS)/7_eco.log
 
 $(ECO1)/final.gds: $(ECO1)/final.odb scripts/stream_gds.sh
@@ -72,7 +85,7 @@ eco1: $(ECO1)/final.gds
 # the slow and fast corners, the L's footprint as every model's area, and
 # SDCs with the port budgets as numbers for each mode and corner.
 ECO1_HANDOFF := $(ECO1)/handoff
-$(ECO1)/views/hzc_%.lib: $(ECO1)/final.odb flow/finish.tcl scripts/corner_timing.tcl scripts/model_derates.tcl scripts/model_area.tcl $(CONSTRAINTS)
+$(ECO1)/views/hzc_%.lib: $(ECO1)/final.odb flow/finish.tcl scripts/corner_timing.tcl scripts/model_derates.tcl scripts/model_area.tcl $(ECO1_CONSTRAINTS)
 	VIEW_CORNER=$* STAGE_DIR=$(ECO1) $(OPENROAD) flow/finish.tcl > $(ECO1_LOGS)/6_view_$*.log
 	STAGE_DIR=$(ECO1) MODELS=$@ $(OPENROAD) scripts/model_area.tcl >> $(ECO1_LOGS)/6_view_$*.log
 $(ECO1)/views/hzc_shift_%.lib: $(ECO1)/final.odb scripts/mode_model.tcl scripts/corner_timing.tcl scripts/model_derates.tcl scripts/model_area.tcl constraints/shift.sdc
@@ -91,6 +104,12 @@ eco1-views: $(ECO1)/final.gds $(addprefix $(ECO1)/views/,$(ECO1_VIEWS)) $(ECO1)/
 	cp $(ECO1)/final.spef $(ECO1_HANDOFF)/hzc.spef
 	cp $(addprefix $(ECO1)/views/,$(ECO1_VIEWS)) $(ECO1_HANDOFF)/
 	cp scripts/tech_setup.tcl $(ECO1_HANDOFF)/
+
+# The frozen table names every start cell that the patch removed and every
+# flop that it added to the clock tree, from the stage's own reports.
+update-eco1-frozen:
+	python3 eco/frozen_table.py $(ECO1)/reports/eco1_removed.txt $(ECO1)/reports/eco1_flops.txt \
+	  > signoff/hzc_eco1.frozen.toml
 
 update-eco1-views:
 	mkdir -p views/release_1.1
@@ -130,13 +149,19 @@ eco1-release-bench: $(ECO1_SRC)/design.json
 
 # Release 1.1 from a clean checkout: release 1.0 rebuilt and signed off with
 # every own check, then ECO 1 applied to its database and signed off with
-# every own check. It fails unless both sign-offs say SIGNOFF PASS and
-# every own check passes. RECORD=--record writes both runs' figures.
+# every own check. Release 1.0's sign-off and checks run beside the ECO's
+# build, each at the pinned thread count. The target fails unless both
+# sign-offs say SIGNOFF PASS and every own check passes. RECORD=--record
+# writes both levels' figures to runs/signoff.csv, one after the other.
 release-1.1:
+	rm -rf $(BUILD) $(ECO1) build/signoff_full build/signoff_eco1
+	$(MAKE) views
 	@failed=""; \
-	$(MAKE) signoff RECORD=$(RECORD) || failed="$$failed release-1.0"; \
-	rm -rf $(ECO1); \
-	$(MAKE) eco1-views || failed="$$failed eco1-build"; \
+	{ $(MAKE) signoff-checks RECORD=$(RECORD) > build/release-1.0.log 2>&1 || echo release-1.0 > build/release-1.0.failed; } & \
+	$(MAKE) eco1-views 2>&1 | tee build/eco1-build.log || failed="$$failed eco1-build"; \
+	wait; \
+	cat build/release-1.0.log; \
+	! test -f build/release-1.0.failed || failed="$$failed release-1.0"; \
 	$(MAKE) signoff-eco1 RECORD=$(RECORD) || failed="$$failed eco1-sign-off"; \
 	for target in eco1-checks eco1-release-bench; do \
 	  $(MAKE) $$target 2>&1 | tee $(ECO1_LOGS)/make_$$target.log || failed="$$failed $$target"; \

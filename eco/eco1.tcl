@@ -38,9 +38,25 @@ proc find_inst {name} {
 }
 
 # start cells
+# Those that already drive nothing, such as the port buffers of unread
+# inputs, are not the patch's to remove.
+proc drives_nothing {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return 0
+    }
+  }
+  return [expr {$outputs > 0}]
+}
 set start_cells {}
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] 1
+  dict set start_cells [$inst getName] [expr {![drives_nothing $inst]}]
 }
 
 # edits
@@ -90,16 +106,17 @@ puts "ECO 1: [llength $patch_cells] cells added, [llength $patch_flops] of them 
 # backwards. Flops, macros, clock cells, ties and physical cells stay.
 proc is_sweepable {inst} {
   set master [$inst getMaster]
-  if {![dict exists $::start_cells [$inst getName]] || [$master isFiller] || [$master isBlock]
-      || [$master isEndCap]} {
+  set name [$inst getName]
+  if {![dict exists $::start_cells $name] || ![dict get $::start_cells $name] || [$master isFiller]
+      || [$master isBlock] || [$master isEndCap]} {
     return 0
   }
-  set name [$master getName]
-  if {[string match *DFF* $name] || [string match SDF* $name] || [string match ICG* $name]
-      || [string match TAP* $name] || [string match TIE* $name]} {
+  set cell [$master getName]
+  if {[string match *DFF* $cell] || [string match SDF* $cell] || [string match ICG* $cell]
+      || [string match TAP* $cell] || [string match TIE* $cell]} {
     return 0
   }
-  if {[string match clock_* [$inst getName]]} {
+  if {[string match clock_* $name]} {
     return 0
   }
   return 1
@@ -110,22 +127,7 @@ set more 1
 while {$more} {
   set more 0
   foreach inst [$block getInsts] {
-    if {![is_sweepable $inst]} {
-      continue
-    }
-    set loaded 0
-    set outputs 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      incr outputs
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-        set loaded 1
-      }
-    }
-    if {$outputs == 0 || $loaded} {
+    if {![is_sweepable $inst] || ![drives_nothing $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -148,6 +150,9 @@ foreach name [dict keys $changed_nets] {
 puts "ECO 1: [llength $removed] gates removed"
 set stream [open $reports/eco1_removed.txt w]
 puts $stream [join [lsort $removed] \n]
+close $stream
+set stream [open $reports/eco1_flops.txt w]
+puts $stream [join [lsort [lmap flop $patch_flops {$flop getName}]] \n]
 close $stream
 
 # places

@@ -87,6 +87,12 @@ repair_timing -setup -setup_margin $eco_setup_margin -max_passes 5
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $utilization_ceiling
 hold_scan_enable
 
+# A later ECO's own step between the repair and the legalizer, where one is
+# named.
+if {[info exists ::env(ECO_AFTER_REPAIR)]} {
+  source $::env(ECO_AFTER_REPAIR)
+}
+
 # legalize new and resized cells
 # Unchanged cells are locked while the placer runs, so only new and
 # resized cells move.
