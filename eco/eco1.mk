@@ -19,7 +19,7 @@ define eco1_start
 endef
 SIGNOFF_ECO1 := signoff run -j $(THREADS) signoff/hzc_eco1.toml
 
-.PHONY: update-eco1-frozen update-eco1-views eco1-src eco1-synth eco1 eco1-views eco1-checks eco1-release-bench release-1.1 signoff-eco1 release-eco1
+.PHONY: eco1-layout-checks eco1-sdc-checks update-eco1-frozen update-eco1-views eco1-src eco1-synth eco1 eco1-views eco1-checks eco1-release-bench release-1.1 signoff-eco1 release-eco1
 
 # patched sources
 # design.json names its files from the project's root, so the copy's names
@@ -125,7 +125,11 @@ release-eco1:
 	grep -q '^SIGNOFF PASS' $(ECO1_LOGS)/signoff_release.log
 
 # own checks on the ECO's final database
-eco1-checks: eco1-views
+# The layout and view checks need only the build; the hand-off SDC check
+# compares with the ECO's sign-off run, so it comes after that.
+eco1-checks: eco1-layout-checks eco1-sdc-checks
+
+eco1-layout-checks: eco1-views
 	CHECK_DB=$(ECO1)/final.odb START_DB=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(ECO1_LOGS)/check_floorplan.log
 	CHECK_DB=$(ECO1)/final.odb $(OPENROAD) scripts/check_clock_layers.tcl | tee $(ECO1_LOGS)/check_clock_layers.log
 	CHECK_DB=$(ECO1)/final.odb $(OPENROAD) scripts/check_vt_share.tcl | tee $(ECO1_LOGS)/check_vt_share.log
@@ -139,9 +143,12 @@ eco1-checks: eco1-views
 	CHECK_LEF=$(ECO1)/hzc.lef $(OPENROAD) scripts/check_abstract.tcl | tee $(ECO1_LOGS)/check_abstract.log
 	for corner in $(CORNERS); do STAGE_DIR=$(ECO1) CHECK_AREA=1 CORNER=$$corner $(OPENROAD) scripts/check_views.tcl || exit 1; done 2>&1 | tee $(ECO1_LOGS)/check_views.log
 	for corner in slow fast; do STAGE_DIR=$(ECO1) VIEW_MODE=shift CHECK_AREA=1 CORNER=$$corner $(OPENROAD) scripts/check_views.tcl || exit 1; done 2>&1 | tee $(ECO1_LOGS)/check_shift_views.log
-	STAGE_DIR=$(ECO1) SIGNOFF_DIR=build/signoff_eco1 bash scripts/check_handoff_sdc.sh | tee $(ECO1_LOGS)/check_handoff_sdc.log
-	STAGE_DIR=$(ECO1) bash tests/check_handoff_sdc.sh | tee $(ECO1_LOGS)/test_handoff_sdc.log
 	STAGE_DIR=$(ECO1) bash tests/check_shift_views.sh | tee $(ECO1_LOGS)/test_shift_views.log
+
+eco1-sdc-checks: eco1-views
+	test -f build/signoff_eco1/report.json || { echo "the hand-off SDC check needs the ECO's sign-off run"; exit 1; }
+	STAGE_DIR=$(ECO1) SIGNOFF_DIR=build/signoff_eco1 bash scripts/check_handoff_sdc.sh | tee $(ECO1_LOGS)/check_handoff_sdc.log
+	STAGE_DIR=$(ECO1) SIGNOFF_DIR=build/signoff_eco1 bash tests/check_handoff_sdc.sh | tee $(ECO1_LOGS)/test_handoff_sdc.log
 
 # release 1.0's bench, unchanged, on the patched RTL
 eco1-release-bench: $(ECO1_SRC)/design.json
@@ -162,8 +169,12 @@ release-1.1:
 	wait; \
 	cat build/release-1.0.log; \
 	! test -f build/release-1.0.failed || failed="$$failed release-1.0"; \
+	{ $(MAKE) eco1-layout-checks > $(ECO1_LOGS)/make_eco1-layout-checks.log 2>&1 || echo eco1-layout-checks > build/eco1-checks.failed; } & \
 	$(MAKE) signoff-eco1 RECORD=$(RECORD) || failed="$$failed eco1-sign-off"; \
-	for target in eco1-checks eco1-release-bench; do \
+	wait; \
+	cat $(ECO1_LOGS)/make_eco1-layout-checks.log; \
+	! test -f build/eco1-checks.failed || failed="$$failed eco1-layout-checks"; \
+	for target in eco1-sdc-checks eco1-release-bench; do \
 	  $(MAKE) $$target 2>&1 | tee $(ECO1_LOGS)/make_$$target.log || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make release-1.1: FAILED:$$failed"; exit 1; fi; \

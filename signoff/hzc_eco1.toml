@@ -1,4 +1,4 @@
-include = "signoff/hzc.limits.toml"
+include = ["signoff/hzc.limits.toml", "signoff/hzc_eco1.frozen.toml"]
 design = "build/hzc_eco1/src/design.json"
 patience = 4
 
@@ -15,6 +15,22 @@ database = "final.odb"
 synth = "$build/1_synth.v"
 odb = "$build/$database"
 gds = "$build/final.gds"
+
+# frozen start and own goals
+# signoff/hzc_eco1.frozen.toml keeps ports, pins, pin order, outline,
+# placement and clock tree against release 1.0's database, and names each
+# start gate that the patch removed and each flop that it added. No start
+# cell may move. The patch is 627 gates and 44 flops (671 cells, from
+# eco/cone_patch.py on release 1.0's database); the repair may add at most
+# one cell for each of them, for the slew of the new nets and the hold of
+# the new paths, so 1,342 cells in all (Design review of hzc, ECO 1).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1342
 
 # committed hand-off views of release 1.1
 [[rebuilt]]
