@@ -144,7 +144,12 @@ on every output. Transitions are held to 80 ps on data nets and
 50 ps on clock nets.
 
 The registers, their addresses and the request/acknowledge rules are in the
-Registers section of "Interface of hzc".
+Registers section of "Interface of hzc". Release 1.1 adds
+``SURVIVOR_LIMIT`` at 0x06 (ECO 1 of hzc). A driver that needs a short
+bin-end stall writes a smaller limit once after reset. The register is
+kept on ``clk_core``, so a core reset alone sets it back to 1,024 and the
+driver writes it again. A write of it is the one request that waits for a
+core reset to end.
 
 Scan
 ----
@@ -244,3 +249,28 @@ delays at SS and FF, power, static drop) is an estimate.
 The mode SDCs take their port budgets from the mean register clock arrival
 through the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), which
 the integration flow has to provide as well.
+
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's hand-off (``make eco1-views``, into
+``build/hzc_eco1/handoff``) has the files above for the ECO's database, and
+three changes:
+
+* The SDCs read nothing outside the hand-off. ``func_slow.sdc``,
+  ``func_typical.sdc``, ``func_fast.sdc`` and the same three of ``shift``
+  give every port budget as a number: the budget plus or minus the clock
+  arrival, at that corner, of the register that sign-off's helper takes as
+  the mean, the late arrival for ``-max`` and the early one for ``-min``.
+  The register differs from corner to corner, so there is one SDC a
+  corner. ``make eco1-checks`` reads each in a bare ``sta`` session with the
+  hand-off netlist and SPEF and holds its slacks, and each port's worst
+  slack, to sign-off's within 1 ps. The timer must set
+  ``sta_recovery_removal_checks_enabled`` and
+  ``sta_gated_clock_checks_enabled``, as sign-off does.
+* Shift-mode models, ``hzc_shift_slow.lib`` (SS with the aging derate) and
+  ``hzc_shift_fast.lib``, carry the arcs of ``scan_en``, ``scan_in`` and
+  ``scan_out`` in ``shift``, held to the block's own shift timing within 1%
+  or 1 ps.
+* Every model gives the L's footprint, 30,375 um2, as its area, in place
+  of the sum of the instance areas.

@@ -1,6 +1,31 @@
 Release notes of hzc
 ====================
 
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 is ECO 1 on release 1.0's routed database. It adds
+``SURVIVOR_LIMIT`` at 0x06: bits [10:0], reset 1,024, taken by each bin at
+its bin begin. A primitive that finds its bin's limit reached is emitted at
+its first test and counted in ``SPILL_COUNT``. The register is kept on
+``clk_core``: the core reset sets it to 1,024, a register reset alone does
+not reset it, and a write waits while the core is in reset (Interface of
+hzc, Registers and Resets, as patched by ``eco/spec.patch``). With the reset
+value the block behaves as release 1.0. Release 1.0's bench passes
+unchanged on the patched RTL except for its read-back of 0x06 as an
+unmapped address.
+
+It also carries three hand-off fixes: SDCs whose port budgets are numbers,
+one for each mode and corner, that read nothing outside the hand-off;
+shift-mode timing models at the slow corner with aging and at the fast
+corner; and the L's footprint, 30,375 um2, as the area of every model.
+
+Release 1.1 is not signed off: no clean run of ``make release-1.1`` has
+been made yet. The README lists what stands and what is open.
+
+Release 1.0
+-----------
+
 Release 1.0 is signed off. Run 112 is one ``make signoff`` at eight
 threads from a clean checkout of commit 3b284bf: ``signoff run
 signoff/hzc.toml`` said SIGNOFF PASS, and every own check passed in the
@@ -9,7 +34,7 @@ same invocation. Its figures were recorded in ``runs/signoff.csv``
 passed on the same build, with nothing open (``make release``).
 
 What the release contains
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` builds the hand-off into ``build/hzc/handoff`` from a clean
 checkout, and ``make signoff`` builds it and then runs sign-off and every
@@ -31,7 +56,7 @@ The committed views are those that run 112 rebuilt: sign-off's rebuilt
 check held them equal.
 
 Figures against the targets
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The README's target table gives every figure with its source; all are from
 run 112. In short, at W = 225 um (37,969 um2): the bench sustains 1.0 test
@@ -45,7 +70,7 @@ static drop of 1.21% on VDD and 1.28% on VSS; no routing or DRC violation,
 LVS clean; 24 of 24 gate-level runs pass; 56.0 mW of workload power.
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -483,6 +483,78 @@ def support_finder(netlist, cells, alias):
     return support
 
 
+# Where a net depends on few state bits, the values settle nothing: a rare
+# difference between two cones may hide in the few combinations that the
+# random values miss. Two such cones are compared on every combination.
+EXHAUSTIVE_BITS = 16
+
+
+def cone_values(netlist, cells, alias, net, patterns):
+    """Values of a net for the given values of its support, by leaf key."""
+    memo = {}
+    order = [net]
+    while order:
+        current = order[-1]
+        if current in memo:
+            order.pop()
+            continue
+        if current in ("1'b0", "1'b1"):
+            memo[current] = 0 if current == "1'b0" else (1 << WIDTH_EXHAUSTIVE) - 1
+            order.pop()
+            continue
+        driver = netlist.driver.get(current)
+        key = None
+        if driver is None:
+            memo[current] = 0
+        elif driver[0] == "port":
+            key = "port:" + driver[1]
+        else:
+            master, connections = netlist.instances[driver[0]]
+            kind = cells[master]["kind"]
+            if kind == "sequential":
+                name = register_key(driver[0])
+                key = "reg:" + alias.get(name, name)
+            elif kind != "logic":
+                key = kind + ":" + driver[0] + ":" + driver[1]
+            else:
+                inputs = {pin: connections[pin] for pin in cells[master]["inputs"] if pin in connections}
+                todo = [n for n in inputs.values() if n not in memo]
+                if todo:
+                    order.extend(todo)
+                    continue
+                function_key = (master, driver[1])
+                if function_key not in COMPILED:
+                    COMPILED[function_key] = compile_function(cells[master]["outputs"][driver[1]])
+                function = COMPILED[function_key]
+                global MASK
+                saved = MASK
+                MASK = (1 << WIDTH_EXHAUSTIVE) - 1
+                try:
+                    memo[current] = function({pin: memo[n] for pin, n in inputs.items()})
+                finally:
+                    MASK = saved
+        if key is not None:
+            memo[current] = patterns.get(key, 0)
+        order.pop()
+    return memo[net]
+
+
+WIDTH_EXHAUSTIVE = 1 << EXHAUSTIVE_BITS
+COMPILED = {}
+
+
+def exhaustive_patterns(support):
+    patterns = {}
+    for index, key in enumerate(sorted(support)):
+        block = (1 << (1 << index)) - 1
+        period = 1 << (index + 1)
+        word = 0
+        for start in range(1 << index, WIDTH_EXHAUSTIVE, period):
+            word |= block << start
+        patterns[key] = word
+    return patterns
+
+
 def function_of(netlist, net):
     driver = netlist.driver.get(net)
     if not driver or driver[0] == "port":
@@ -627,10 +699,12 @@ def attempt(old, new, cells, seeds, fresh, out_path, report_path, names_path):
 
     # registers that synthesis named differently
     alias = {}
+    renamed = {}
     for line in open(names_path):
         words = line.split("#")[0].split()
         if len(words) == 2:
             alias[words[1]] = words[0]
+            renamed[words[0]] = words[1]
     old_value = simulate(old, seeds, forced)
     old_points = endpoints(old)
     while True:
@@ -670,8 +744,31 @@ def attempt(old, new, cells, seeds, fresh, out_path, report_path, names_path):
     added = sorted(set(new_points) - set(old_points))
     old_support = support_finder(old, cells, {})
     new_support = support_finder(new, cells, alias)
+    exhaustive_memo = {}
+
+    def same_function(old_net, new_net, strict=True):
+        """For nets of the same values: the same support, and for a small one
+        the same value in every combination. Without strict, a large support
+        is left to the values even where the two supports differ."""
+        support = old_support(old_net) | new_support(new_net)
+        if len(support) > EXHAUSTIVE_BITS:
+            return not strict or old_support(old_net) == new_support(new_net)
+        if strict and old_support(old_net) != new_support(new_net):
+            return False
+        key = (old_net, new_net)
+        if key not in exhaustive_memo:
+            patterns = exhaustive_patterns(support)
+            exhaustive_memo[key] = cone_values(old, cells, {}, old_net, patterns) \
+                == cone_values(new, cells, alias, new_net, patterns)
+        return exhaustive_memo[key]
+
+    # An endpoint that depends on a new register has changed, however seldom
+    # the values show it (a carry into the top bit of a count).
+    new_state = {"reg:" + key[4:] for key in new_points if key.startswith("reg:") and key not in old_points}
     changed = sorted(key for key in new_points if key in old_points
-                     and old_value.get(old_points[key]) != new_value.get(new_points[key]))
+                     and (old_value.get(old_points[key]) != new_value.get(new_points[key])
+                          or new_support(new_points[key]) & new_state
+                          or not same_function(old_points[key], new_points[key], strict=False)))
 
     # register instances and their output nets in both netlists
     old_register = {}
@@ -688,7 +785,15 @@ def attempt(old, new, cells, seeds, fresh, out_path, report_path, names_path):
         else:
             raise SystemExit(f"cone_patch: new endpoint that is not a register: {key}")
 
+    # A register that the names file lists takes its new name in the
+    # database, so that sign-off matches it by name.
     commands = []
+    for old_key, new_key in sorted(renamed.items()):
+        old_name = next(n for n in old.instances if register_key(n) == old_key
+                        and cells[old.instances[n][0]]["kind"] == "sequential")
+        new_name = next(n for n in new.instances if register_key(n) == new_key
+                        and cells[new.instances[n][0]]["kind"] == "sequential")
+        commands.append(f"rename {old_name} {new_name}")
     counter = [0]
     created = {}
     copied_cells = []
@@ -712,7 +817,7 @@ def attempt(old, new, cells, seeds, fresh, out_path, report_path, names_path):
             created[new_net] = tie[1]
             return tie[1]
         if bits is not None and varied(bits) and bits in by_value \
-                and old_support(by_value[bits][1]) == new_support(new_net):
+                and same_function(by_value[bits][1], new_net):
             created[new_net] = by_value[bits][1]
             return by_value[bits][1]
         driver = new.driver.get(new_net)
@@ -882,7 +987,7 @@ def attempt(old, new, cells, seeds, fresh, out_path, report_path, names_path):
             old_bits = old_value.get(old_input)
             new_bits = new_value.get(new_input)
             if old_bits == new_bits and (varied(old_bits) or old_input in ("1'b0", "1'b1")) \
-                    and old_support(old_input) == new_support(new_input):
+                    and same_function(old_input, new_input):
                 continue
             wants[(driver[0], pin)] = source(new_input)
             pending_nets[old_input] = level_of(old_input)
@@ -926,11 +1031,14 @@ def attempt(old, new, cells, seeds, fresh, out_path, report_path, names_path):
 
     # check: the patched old netlist against the new one, on other values
     patched = apply(old, commands, cells)
+    check_alias = {new_key: old_key for new_key, old_key in alias.items() if old_key not in renamed}
     for seed in [next(fresh) for _ in range(3)]:
         use_seeds(1)
         patched_value = simulate(patched, [seed], forced, keep=False)
-        check_value = simulate(new, [seed], forced, alias)
+        # The patched netlist has the renamed registers' new names.
+        check_value = simulate(new, [seed], forced, check_alias)
         patched_points = endpoints(patched)
+        new_points = endpoints(new, check_alias)
         wrong = [key for key, net in new_points.items()
                  if patched_value.get(patched_points.get(key)) != check_value.get(net)]
         if wrong:
@@ -979,7 +1087,9 @@ def apply(old, commands, cells):
     patched.instances = {name: (master, dict(connections)) for name, (master, connections) in old.instances.items()}
     for command in commands:
         words = command.split()
-        if words[0] == "create_cell" or words[0] == "create_flop":
+        if words[0] == "rename":
+            patched.instances[words[2]] = patched.instances.pop(words[1])
+        elif words[0] == "create_cell" or words[0] == "create_flop":
             patched.instances[words[1]] = (words[2], {})
         elif words[0] == "connect":
             patched.instances[words[1]][1][words[2]] = words[3]

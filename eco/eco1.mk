@@ -109,7 +109,7 @@ eco1-views: $(ECO1)/final.gds $(addprefix $(ECO1)/views/,$(ECO1_VIEWS)) $(ECO1)/
 # flop that it added to the clock tree, from the stage's own reports.
 update-eco1-frozen:
 	python3 eco/frozen_table.py $(ECO1)/reports/eco1_removed.txt $(ECO1)/reports/eco1_flops.txt \
-	  > signoff/hzc_eco1.frozen.toml
+	  $(ECO1)/reports/eco1_renamed.txt > signoff/hzc_eco1.frozen.toml
 
 update-eco1-views:
 	mkdir -p views/release_1.1

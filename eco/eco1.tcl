@@ -10,6 +10,7 @@
 set db [ord::get_db]
 set patch_cells {}
 set patch_flops {}
+set renamed {}
 
 # Database names of cells and inner nets escape the brackets of bus bits,
 # and those of port nets don't.
@@ -68,6 +69,11 @@ foreach line [split [read $stream] \n] {
   }
   lassign [split $line] command first second third
   switch $command {
+    rename {
+      set inst [find_inst $first]
+      $inst rename [db_name $second]
+      lappend renamed $first $second
+    }
     create_net {
       odb::dbNet_create $block $first
     }
@@ -153,6 +159,11 @@ puts $stream [join [lsort $removed] \n]
 close $stream
 set stream [open $reports/eco1_flops.txt w]
 puts $stream [join [lsort [lmap flop $patch_flops {$flop getName}]] \n]
+close $stream
+set stream [open $reports/eco1_renamed.txt w]
+foreach {old_name new_name} $renamed {
+  puts $stream "$old_name $new_name"
+}
 close $stream
 
 # places

@@ -55,7 +55,7 @@ index 5f38a04..d09975a 100644
          .prim_count         (prim_count),
          .culled_count       (culled_count),
 diff --git a/rtl/hzc_mask_unit.v b/rtl/hzc_mask_unit.v
-index ae38d95..b228e65 100644
+index ae38d95..d5671b5 100644
 --- a/rtl/hzc_mask_unit.v
 +++ b/rtl/hzc_mask_unit.v
 @@ -2,7 +2,8 @@
@@ -76,25 +76,53 @@ index ae38d95..b228e65 100644
      output wire        push,
      output wire [63:0] push_bits,
      output wire [23:0] push_tag,
-@@ -118,7 +120,17 @@ module hzc_mask_unit (
+@@ -118,11 +120,35 @@ module hzc_mask_unit (
      reg [31:0] culled;
      reg [31:0] spilled;
  
 -    wire full = stored[10];
 +    reg [10:0] bin_limit;
++    reg        at_limit;
++
++    wire [10:0] limit_taken = survivor_limit[10] ? 11'd1024 : survivor_limit;
 +
 +    always @(posedge clk) begin
 +        if (reset)
 +            bin_limit <= 11'd1024;
 +        else if (bin_begin)
-+            bin_limit <= survivor_limit[10] ? 11'd1024 : survivor_limit;
++            bin_limit <= limit_taken;
 +    end
 +
-+    // The count starts at 0 and rises by one, so it meets the limit exactly.
-+    wire full = stored == bin_limit;
      wire candidate = decide4 & storable4 & !zero4;
-     wire keep = candidate & !full;
+-    wire keep = candidate & !full;
++    wire keep = candidate & !at_limit;
      wire emit = decide4 & !keep;
+ 
++    // The count is 0 at every bin begin and rises by one, so the memories
++    // are full once a store brings it to the limit. The flag is kept as a
++    // flop, because the decision above drives the mask queue's write
++    // enables and has no time for the comparison.
++    always @(posedge clk) begin
++        if (reset)
++            at_limit <= 1'b0;
++        else if (bin_begin)
++            at_limit <= limit_taken == 11'd0;
++        else if (keep)
++            at_limit <= stored == bin_limit - 11'd1;
++    end
++
+     always @(posedge clk) begin
+         if (reset | bin_close)
+             stored <= 11'd0;
+@@ -137,7 +163,7 @@ module hzc_mask_unit (
+         end else begin
+             if (emit & zero4)
+                 culled <= culled + 32'd1;
+-            if (candidate & full)
++            if (candidate & at_limit)
+                 spilled <= spilled + 32'd1;
+         end
+     end
 diff --git a/rtl/hzc_reg_cdc.v b/rtl/hzc_reg_cdc.v
 index f6dc3a2..93c8172 100644
 --- a/rtl/hzc_reg_cdc.v

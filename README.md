@@ -10,7 +10,17 @@ block of W = 225 um with nine SRAM macros and 16 tile lanes.
 
 ![routed hzc with its signal wires and M9 straps, level-0 banks along the north edge](runs/hzc_route.png)
 
-**Status: release 1.0, signed off.** Run 112 is one `make signoff` at
+**Status: release 1.1 in progress, release 1.0 signed off.** Release 1.1
+is ECO 1, which adds the register `SURVIVOR_LIMIT` (0x06): a driver can cap
+the survivor records that a bin stores, and with them the time for which
+the bin-end retest holds `prim_ready` low (ECO 1 of hzc). It is made as a
+scripted ECO on release 1.0's routed database, with every RTL, bench and
+specification change as a patch in `eco/`, and it carries three hand-off
+fixes: hand-off SDCs whose port budgets are numbers, shift-mode timing
+models, and the L's footprint as the models' area. What stands and what is
+open is listed under "Release 1.1" below; it is not signed off.
+
+**Release 1.0, signed off.** Run 112 is one `make signoff` at
 eight threads from a clean checkout of commit 3b284bf: sign-off said
 SIGNOFF PASS with every check passed in both modes and at every corner,
 and every own check passed in the same invocation. Its figures are the
@@ -50,7 +60,46 @@ no antenna rules; `levels`, since no macro is a hardened block; and
 `faults`, since none is listed. Its `lvs` traces the GDS's metal and vias
 to the cells' pins and extracts no device, because ASAP7 has no LVS deck.
 
-## What is closed and what is open
+## Release 1.1
+
+ECO 1 changes the RTL in three modules (`eco/rtl.patch`): the register
+port sends a write of 0x06 over the read handshake, the core keeps the
+limit, and each bin takes it at its bin begin; the store decision uses a
+flag flop, `at_limit`, so that the full test stays out of the cycle that
+drives the mask queue's write enables (run 114). The review of the plan
+found six faults, each fixed and tested (Design review of hzc, ECO 1).
+
+Closed so far, each on the patched sources or on release 1.0's database
+rebuilt as in run 112:
+
+* The specification change (`eco/spec.patch`), the plan (ECO 1 of hzc) and
+  its review.
+* The patched bench: every case of the change request, against the patched
+  model, in the twelve runs of release 1.0 (sign-off `bench`, `coverage`
+  100% of lines and branches, `mutants` passed on `hzc_eco1`).
+* Release 1.0's bench, unchanged, passes on the patched RTL except where
+  it reads 0x06 as unmapped (`make eco1-release-bench`, a listed miss of
+  the change request's "passes unchanged": review finding E1).
+* The crossing of the limit, accepted by sign-off's `crossings` with its
+  structure (a `qualified` entry, `signoff/hzc_eco1.toml`).
+* The functional patch of the routed netlist (`eco/cone_patch.py`, run
+  113), proved by sign-off's `equiv` against the resynthesized netlist
+  when applied to the database.
+* The hand-off fixes as scripts, checked on release 1.0's build: hand-off
+  SDCs per mode and corner within 0.002 ps of sign-off's slack in a bare
+  timer, shift-mode models at SS with aging and at FF held to the block's
+  shift timing, and 30,375 um2 as every model's area; each check fails on
+  its bad inputs.
+
+Open:
+
+* No clean run of `make release-1.1` has been made, so release 1.1 has
+  neither a sign-off record, committed views (`views/release_1.1`) nor a
+  release run. The ECO stage's trials are in runs 114 and 115.
+* The goals of `hzc_eco1` (no start cell moved, at most 1,342 cells added)
+  are set but not yet measured on a clean run.
+
+## What is closed and what is open in release 1.0
 
 Closed, with the run that shows it:
 
@@ -111,6 +160,9 @@ protocol models.
 | `make checks` | the own layout checks on `final.odb`, the abstract check and the view check |
 | `make test-whitebox` | the white-box bench on the RTL and on three mutants |
 | `make image-route` | the routed picture in `runs/` |
+| `make release-1.1` | release 1.0 from a clean build with its sign-off and own checks, then ECO 1 on its database, `hzc_eco1`'s sign-off and every own check on the ECO's database; fails unless both say SIGNOFF PASS and every check passes; `RECORD=--record` writes both levels' figures |
+| `make eco1-src`, `make eco1-views` | the patched sources in `build/hzc_eco1/src`; the ECO stage on release 1.0's database and release 1.1's hand-off views in `build/hzc_eco1/handoff` |
+| `make eco1-checks`, `make eco1-release-bench` | the own checks on the ECO's database; release 1.0's bench on the patched RTL |
 | `make model` | the Murphi models of the scoreboard and the pipeline (installs Debian's rumur if missing) |
 | `make xcheck` | the four-state reset check in Icarus |
 
@@ -125,6 +177,7 @@ the same count.
 * `doc/plan.rst`: the specification (pipeline, forwarding, ordering,
   floorplan, clocking, power, scan, sizes and margins).
 * `doc/design_review.rst`: the review findings and what covers each.
+* `doc/eco1.rst`: the plan of ECO 1 (`SURVIVOR_LIMIT`).
 * `doc/integration.rst`: notes for chip integration.
 * `doc/release.rst`: release notes.
 * `runs/`: the run table and a record of each run that decided something.
