@@ -61,6 +61,39 @@ paired by the values at their inputs.
      - 671 / 573
      - pass (sweep only)
 
+After run 114 moved the full test into the flop ``at_limit``, the patch
+was found again for that RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 14 32
+
+   * - attempt
+     - finder
+     - cells added / removed
+     - equiv
+   * - g
+     - as f, and two cones that depend on at most 16 state bits are
+       compared on every combination of them
+     - 473 / 276
+     - ``at_limit``, ``hold[26]`` and ``u_sweep.total[10]`` differ: each
+       reads bit 10 of the count, whose flop release 1.0 named ``full``,
+       and sign-off matched the registers by name
+   * - h
+     - the flop named in ``eco/register_names.txt`` takes its RTL name,
+       ``stored[10]``, in the database
+     - 473 / 276
+     - ``stored[10]`` differs: its input depends on the new flag, but the
+       values reach the difference only with a carry through ten bits
+   * - i
+     - an endpoint that depends on a new register has changed
+     - 506 / 329
+     - pass
+
+Attempt i copies 461 gates, adds 45 flops and rewires 163 pins; 1,397
+endpoints change. It takes about eight minutes, most of it in the
+exhaustive comparisons.
+
 Attempt e rewires 411 pins in place, where the old gate computes the same
 cell function and drives only pins that want the new value, and copies
 627 gates; 1,392 endpoints change, most of them the 1,232 entry bits of the

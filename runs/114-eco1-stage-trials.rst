@@ -59,9 +59,10 @@ In release 1.0 the full test was bit 10 of the count, a flop output. The
 comparison therefore moved out of that cycle: ``at_limit`` is a flop, set
 at the bin begin when the limit is 0 and by the store that brings the count
 to the limit (ECO 1 of hzc, RTL change). The patched bench, coverage and
-equivalence passed again with it. A register named ``full`` was avoided,
-since release 1.0's database already has a flop of that name (bit 10 of
-the count).
+mutants passed again with it (sign-off on ``hzc_eco1``), and the patch of
+run 113, attempt i, is proved equivalent. A register named ``full`` was
+avoided, since release 1.0's database already has a flop of that name
+(bit 10 of the count).
 
 The trial's views and frozen table were not kept; run 115 builds them with
 the flag.

@@ -20,17 +20,17 @@ gds = "$build/final.gds"
 # signoff/hzc_eco1.frozen.toml keeps ports, pins, pin order, outline,
 # placement and clock tree against release 1.0's database, and names each
 # start gate that the patch removed and each flop that it added. No start
-# cell may move. The patch is 627 gates and 44 flops (671 cells, from
+# cell may move. The patch is 461 gates and 45 flops (506 cells, from
 # eco/cone_patch.py on release 1.0's database); the repair may add at most
 # one cell for each of them, for the slew of the new nets and the hold of
-# the new paths, so 1,342 cells in all (Design review of hzc, ECO 1).
+# the new paths, so 1,012 cells in all (Design review of hzc, ECO 1).
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1342
+max = 1012
 
 # committed hand-off views of release 1.1
 [[rebuilt]]

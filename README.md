@@ -96,7 +96,7 @@ Open:
 * No clean run of `make release-1.1` has been made, so release 1.1 has
   neither a sign-off record, committed views (`views/release_1.1`) nor a
   release run. The ECO stage's trials are in runs 114 and 115.
-* The goals of `hzc_eco1` (no start cell moved, at most 1,342 cells added)
+* The goals of `hzc_eco1` (no start cell moved, at most 1,012 cells added)
   are set but not yet measured on a clean run.
 
 ## What is closed and what is open in release 1.0
