@@ -67,13 +67,28 @@ $(ECO1)/patch.txt: $(ECO1)/1_synth.v eco/cone_patch.py eco/register_names.txt
 	  eco/register_names.txt $(ECO1_LIBERTY) 2>&1 | tee $(ECO1_LOGS)/cone_patch.log
 
 # the ECO stage: patch, repair, incremental route, fill
-$(ECO1)/final.odb: $(ECO1)/patch.txt eco/eco1.tcl eco/eco1_hold_places.tcl flow/eco.tcl $(COMMON) $(ECO1_CONSTRAINTS)
+# Two rounds of release 1.0's timing ECO. The first applies the patch and
+# repairs on the placement estimate of the patch's nets; the second repairs
+# on the first round's extracted parasitics, since the routed wires of the
+# new nets are what decides (run 115). Both keep the start cells in place.
+ECO1_PATCHED := $(ECO1)/patched
+$(ECO1_PATCHED)/final.odb: $(ECO1)/patch.txt eco/eco1.tcl eco/eco1_hold_places.tcl flow/eco.tcl $(COMMON) $(ECO1_CONSTRAINTS)
 	$(eco1_start)
-	cp $(BUILD)/final.odb $(ECO1)/6_final.odb
-	cp $(BUILD)/final.spef $(ECO1)/6_final.spef
-	STAGE_DIR=$(ECO1) ECO_PATCH=eco/eco1.tcl ECO_AFTER_REPAIR=eco/eco1_hold_places.tcl \
-	  $(OPENROAD) flow/eco.tcl > $(ECO1_LOGS)/7_eco.log
-	grep '^ECO' $(ECO1_LOGS)/7_eco.log
+	mkdir -p $(ECO1_PATCHED)/reports
+	cp $(BUILD)/final.odb $(ECO1_PATCHED)/6_final.odb
+	cp $(BUILD)/final.spef $(ECO1_PATCHED)/6_final.spef
+	cp $(ECO1)/patch.txt $(ECO1_PATCHED)/patch.txt
+	STAGE_DIR=$(ECO1_PATCHED) ECO_PATCH=eco/eco1.tcl ECO_AFTER_REPAIR=eco/eco1_hold_places.tcl \
+	  $(OPENROAD) flow/eco.tcl > $(ECO1_LOGS)/7_eco_patch.log
+	grep '^ECO' $(ECO1_LOGS)/7_eco_patch.log
+	cp $(ECO1_PATCHED)/reports/scan_chains.txt $(ECO1_PATCHED)/reports/eco1_*.txt $(ECO1)/reports/
+
+$(ECO1)/final.odb: $(ECO1_PATCHED)/final.odb eco/eco1_hold_places.tcl flow/eco.tcl
+	cp $(ECO1_PATCHED)/final.odb $(ECO1)/6_final.odb
+	cp $(ECO1_PATCHED)/final.spef $(ECO1)/6_final.spef
+	STAGE_DIR=$(ECO1) ECO_AFTER_REPAIR=eco/eco1_hold_places.tcl \
+	  $(OPENROAD) flow/eco.tcl > $(ECO1_LOGS)/7_eco_timing.log
+	grep '^ECO' $(ECO1_LOGS)/7_eco_timing.log
 
 $(ECO1)/final.gds: $(ECO1)/final.odb scripts/stream_gds.sh
 	bash scripts/stream_gds.sh $(ECO1) > $(ECO1_LOGS)/6_gds.log 2>&1

@@ -245,10 +245,13 @@ proc scan_successor {net {depth 0}} {
 }
 
 # clock and scan of the new flops
-# Each new flop takes its clock from the nearest flop of the same clock
-# whose clock pin is not behind a clock gate, that is from a leaf buffer of
-# the ungated tree, and its scan enable from the same flop. It goes into
-# that flop's chain just ahead of the flop's scan successor.
+# Each new flop takes its clock from a near flop of the same clock whose
+# clock pin is not behind a clock gate, that is from a leaf buffer of the
+# ungated tree, and its scan enable from the same flop. A leaf takes new
+# flops only up to the sinks of the largest leaf of the start tree (20):
+# run 115 hung eleven on one clk_reg leaf of 14, and its clock pins came to
+# 52.4 ps at TT, over the 50 ps limit. The new flop goes into the nearest
+# flop's chain just ahead of that flop's scan successor.
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -276,27 +279,44 @@ proc clock_root {net} {
     }
   }
 }
+set leaf_load {}
 set start_flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq [$scan_master getName] && [lsearch -exact $patch_flops $inst] < 0} {
-    dict lappend start_flops [clock_root [[$inst findITerm CLK] getNet]] $inst
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend start_flops [clock_root $net] $inst
+    dict set leaf_load [$net getName] [expr {[llength [$net getITerms]] - 1}]
   }
 }
+set leaf_limit [tcl::mathfunc::max {*}[dict values $leaf_load]]
 foreach flop $patch_flops {
   set clock [dict get $flop_clock [$flop getName]]
   set ranked {}
   foreach inst [dict get $start_flops $clock] {
     lappend ranked [list [distance $inst $flop] $inst]
   }
+  set ranked [lsort -integer -index 0 $ranked]
   set successor {}
-  foreach pair [lsort -integer -index 0 $ranked] {
+  foreach pair $ranked {
     set nearest [lindex $pair 1]
     set successor [scan_successor [[$nearest findITerm QN] getNet]]
     if {$successor ne {} && [string match *dbITerm* [lindex $successor 0]]} {
       break
     }
   }
-  [$flop findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  set leaf ""
+  foreach pair $ranked {
+    set net [[[lindex $pair 1] findITerm CLK] getNet]
+    if {[dict get $leaf_load [$net getName]] < $leaf_limit} {
+      set leaf $net
+      break
+    }
+  }
+  if {$leaf eq ""} {
+    error "ECO 1: no clock leaf of $clock with room for [$flop getName]"
+  }
+  dict incr leaf_load [$leaf getName]
+  [$flop findITerm CLK] connect $leaf
   [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
   set next [lindex $successor 0]
   set path [$next getNet]

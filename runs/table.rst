@@ -15,7 +15,9 @@ final report's, fill left out. Run 102 was judged for timing and
 routing only, and its area was not reported. Run 103 judged only the
 static drop. Run 104 gives the ECO session's own figures after extraction.
 Runs 105 to 111 are judged like run 101, with sign-off's cell area; run
-110 gives the fill stage's extracted figures before its ECO stopped.
+110 gives the fill stage's extracted figures before its ECO stopped. Runs
+114 and 115 give the ECO stage's own figures after extraction, at SS for
+setup and either corner for hold.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +211,30 @@ Runs 105 to 111 are judged like run 101, with sign-off's cell area; run
      - 0
      - 0
      - 7,553
+   * - 113 ECO 1 functional patch
+     - ECO 1 patch
+     - patch of the routed netlist alone, ``equiv`` (nine attempts, the last proved)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not reported
+   * - 114 ECO 1 stage trials
+     - ECO 1 patch, 11-bit full test
+     - ECO stage with fill (a six-thread trial)
+     - -7.4
+     - 0.041
+     - +5.4
+     - 0
+     - 0
+     - not reported
+   * - 115 ECO 1 stage, at_limit flag
+     - ECO 1 patch
+     - ECO stage, GDS and views (``make eco1-views``)
+     - -51.9
+     - 0.067
+     - +7.6
+     - 0
+     - 0
+     - not reported

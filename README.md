@@ -83,8 +83,14 @@ rebuilt as in run 112:
 * The crossing of the limit, accepted by sign-off's `crossings` with its
   structure (a `qualified` entry, `signoff/hzc_eco1.toml`).
 * The functional patch of the routed netlist (`eco/cone_patch.py`, run
-  113), proved by sign-off's `equiv` against the resynthesized netlist
-  when applied to the database.
+  113): 461 gates and 45 flops added, 329 dead gates removed, proved by
+  sign-off's `equiv` against the resynthesized netlist.
+* The ECO stage on the routed database (run 115, `make eco1-views` at
+  eight threads on run 112's database): routed with no violation, and
+  sign-off of `hzc_eco1` on it passed `equiv`, `frozen` (no start cell
+  moved), `bench`, `coverage`, `crossings`, `gatesim`, `rtl`, `lvs`,
+  `routing`, `placement`, `grid`, `power`, `ir` and the timing set-up
+  checks; 938 cells added against the goal of 1,012.
 * The hand-off fixes as scripts, checked on release 1.0's build: hand-off
   SDCs per mode and corner within 0.002 ps of sign-off's slack in a bare
   timer, shift-mode models at SS with aging and at FF held to the block's
@@ -93,11 +99,20 @@ rebuilt as in run 112:
 
 Open:
 
+* Setup at SS: the ECO stage of run 115 missed by 51.9 ps, on the read
+  mux of the register crossing (`core_select[1]` to `u_reg_cdc.hold[2]`,
+  through 20 slew buffers), and a second timing round by hand brought it
+  to -6.5 ps, with the spill count at -1.8 ps. The read mux's gates are
+  placed between the register port and the core; they belong by the hold
+  register (run 115).
+* Slew: seven data pins of new gates at up to 105.9 ps against 80 ps,
+  and eleven clock pins of new `clk_reg` flops at 52.4 ps against 50 ps
+  at TT (run 115). The clock step now spreads the new flops over the
+  leaves; that change is not yet routed.
 * No clean run of `make release-1.1` has been made, so release 1.1 has
   neither a sign-off record, committed views (`views/release_1.1`) nor a
-  release run. The ECO stage's trials are in runs 114 and 115.
-* The goals of `hzc_eco1` (no start cell moved, at most 1,012 cells added)
-  are set but not yet measured on a clean run.
+  release run, and the ECO's own checks have not run on its database.
+  The two-round ECO stage of `eco/eco1.mk` has not been run by make.
 
 ## What is closed and what is open in release 1.0
 
