@@ -91,3 +91,24 @@ The ECO stage of ``eco/eco1.mk`` now makes these two rounds; that make rule
 has not been run yet. The read mux's place is the next thing to change:
 its gates should sit by the hold register, in the core, so that only the
 select crosses the distance.
+
+Placement by the loads
+----------------------
+
+A trial placed each new gate at the mean place of the cells that its
+outputs drive, so that the read mux would sit by the hold register (first
+round only, eight threads):
+
+.. code-block:: none
+
+   [INFO RSZ-0038] Inserted 480 buffers in 110 nets.
+   [INFO RSZ-0032] Inserted 38 hold buffers.
+   ECO: 1 route rounds, 4062 nets, 629 s, 0 violations
+   ECO: timing after   worst slack max -35.7   tns max -47.6   min -1.6
+
+The read mux still missed the crossing's maximum delay (``hold[23]`` at
+-35.7 ps, ``hold[24]`` at -11.0 ps), hold went to -1.6 ps, and the cells
+added came to 1,031, over the goal of 1,012. The change was not kept. The
+crossing's read path needs its own treatment: the select bits cross once
+to a mux by the hold register, as release 1.0's did, and the patch should
+keep release 1.0's mux gates where their function allows.

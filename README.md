@@ -102,9 +102,9 @@ Open:
 * Setup at SS: the ECO stage of run 115 missed by 51.9 ps, on the read
   mux of the register crossing (`core_select[1]` to `u_reg_cdc.hold[2]`,
   through 20 slew buffers), and a second timing round by hand brought it
-  to -6.5 ps, with the spill count at -1.8 ps. The read mux's gates are
-  placed between the register port and the core; they belong by the hold
-  register (run 115).
+  to -6.5 ps, with the spill count at -1.8 ps. Placing the new gates by
+  their loads left -35.7 ps on the same path (run 115), so the read mux
+  of the crossing needs its own treatment.
 * Slew: seven data pins of new gates at up to 105.9 ps against 80 ps,
   and eleven clock pins of new `clk_reg` flops at 52.4 ps against 50 ps
   at TT (run 115). The clock step now spreads the new flops over the
