@@ -70,7 +70,8 @@ drives the mask queue's write enables (run 114). The review of the plan
 found six faults, each fixed and tested (Design review of hzc, ECO 1).
 
 Closed so far, each on the patched sources or on release 1.0's database
-rebuilt as in run 112:
+rebuilt as in run 112. The figures of this section come from runs 113 to
+115, made on the sources of commits 3cd9700 to f3adcad:
 
 * The specification change (`eco/spec.patch`), the plan (ECO 1 of hzc) and
   its review.
