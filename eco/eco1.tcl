@@ -109,8 +109,11 @@ puts "ECO 1: [llength $patch_cells] cells added, [llength $patch_flops] of them 
 
 # gates that drive nothing
 # A start gate whose every output lost its loads is removed, and so on
-# backwards. Flops, macros, clock cells, ties and physical cells stay.
-proc is_sweepable {inst} {
+# backwards. Flops, macros, clock cells, ties and physical cells stay. The
+# first sweep keeps the start's buffers, since the new cells take their
+# inputs from the buffer trees below; the second, once they have, removes
+# what is left without loads.
+proc is_sweepable {inst keep_buffers} {
   set master [$inst getMaster]
   set name [$inst getName]
   if {![dict exists $::start_cells $name] || ![dict get $::start_cells $name] || [$master isFiller]
@@ -122,50 +125,40 @@ proc is_sweepable {inst} {
       || [string match TAP* $cell] || [string match TIE* $cell]} {
     return 0
   }
-  if {[string match clock_* $name]} {
+  if {[string match clock_* $name] || ($keep_buffers && [string match BUF* $cell])} {
     return 0
   }
   return 1
 }
 set removed {}
 set changed_nets {}
-set more 1
-while {$more} {
-  set more 0
-  foreach inst [$block getInsts] {
-    if {![is_sweepable $inst] || ![drives_nothing $inst]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed_nets [$net getName] 1
+proc sweep {keep_buffers} {
+  set more 1
+  while {$more} {
+    set more 0
+    foreach inst [$::block getInsts] {
+      if {![is_sweepable $inst $keep_buffers] || ![drives_nothing $inst]} {
+        continue
       }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set ::changed_nets [$net getName] 1
+        }
+      }
+      lappend ::removed [$inst getName]
+      odb::dbInst_destroy $inst
+      set more 1
     }
-    lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
-    set more 1
+  }
+  foreach name [dict keys $::changed_nets] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
   }
 }
-foreach name [dict keys $changed_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-  }
-}
-puts "ECO 1: [llength $removed] gates removed"
-set stream [open $reports/eco1_removed.txt w]
-puts $stream [join [lsort $removed] \n]
-close $stream
-set stream [open $reports/eco1_flops.txt w]
-puts $stream [join [lsort [lmap flop $patch_flops {$flop getName}]] \n]
-close $stream
-set stream [open $reports/eco1_renamed.txt w]
-foreach {old_name new_name} $renamed {
-  puts $stream "$old_name $new_name"
-}
-close $stream
-
+sweep 1
 # places
 # Each new cell goes to the mean place of the start cells that it connects
 # to, then to that of all its neighbours, a few rounds, so that a chain of
@@ -326,6 +319,86 @@ foreach flop $patch_flops {
   dict set changed_nets [$path getName] 1
   puts "ECO 1: [$flop getName] on $clock after [$nearest getName]"
 }
+
+# taps on the start's buffer trees
+# A new cell that reads a start net takes it at the nearest point of that
+# net's buffer tree: the net itself or a net that a start buffer drives
+# from it through buffers alone, hold and clock buffers left out. In run
+# 115 the whole copied read mux hung on the select register's own output,
+# which release 1.0 spreads through a tree of five buffers, and the slew
+# repair strung twenty BUFx2 along it (600 ps, -51.9 ps at SS).
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![$iterm isInputSignal] || ![dict exists $::start_cells $name]
+        || ![string match BUF* [[$inst getMaster] getName]]
+        || [string match hold* $name] || [string match clock_* $name]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets {*}[tree_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set taps 0
+foreach inst $patch_cells {
+  if {[lsearch -exact $patch_flops $inst] >= 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]
+        || [string match eco1_net_* [$net getName]] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set best $net
+    set best_distance ""
+    foreach candidate [tree_nets $net] {
+      set driver [net_driver $candidate]
+      if {$driver eq ""} {
+        continue
+      }
+      set d [distance $driver $inst]
+      if {$best_distance eq "" || $d < $best_distance} {
+        set best $candidate
+        set best_distance $d
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr taps
+    }
+  }
+}
+puts "ECO 1: $taps pins of new cells moved to a nearer net of their input's buffer tree"
+sweep 0
+puts "ECO 1: [llength $removed] gates removed"
+
+set stream [open $reports/eco1_removed.txt w]
+puts $stream [join [lsort $removed] \n]
+close $stream
+set stream [open $reports/eco1_flops.txt w]
+puts $stream [join [lsort [lmap flop $patch_flops {$flop getName}]] \n]
+close $stream
+set stream [open $reports/eco1_renamed.txt w]
+foreach {old_name new_name} $renamed {
+  puts $stream "$old_name $new_name"
+}
+close $stream
 
 # chain table
 # Traced from each scan input, in the form of the scan stage's table, for
