@@ -19,7 +19,7 @@ define eco1_start
 endef
 SIGNOFF_ECO1 := signoff run -j $(THREADS) signoff/hzc_eco1.toml
 
-.PHONY: eco1-layout-checks eco1-sdc-checks update-eco1-frozen update-eco1-views eco1-src eco1-synth eco1 eco1-views eco1-checks eco1-release-bench release-1.1 signoff-eco1 release-eco1
+.PHONY: image-eco1 eco1-layout-checks eco1-sdc-checks update-eco1-frozen update-eco1-views eco1-src eco1-synth eco1 eco1-views eco1-checks eco1-release-bench release-1.1 signoff-eco1 release-eco1
 
 # patched sources
 # design.json names its files from the project's root, so the copy's names
@@ -111,7 +111,9 @@ $(ECO1)/handoff/sdc.done: $(ECO1)/final.odb scripts/handoff_sdc.sh scripts/hando
 	cp constraints/tech.sdc $(ECO1_HANDOFF)/tech.sdc
 	touch $@
 ECO1_VIEWS := $(CORNERS:%=hzc_%.lib) hzc_shift_slow.lib hzc_shift_fast.lib
-eco1-views: $(ECO1)/final.gds $(addprefix $(ECO1)/views/,$(ECO1_VIEWS)) $(ECO1)/handoff/sdc.done
+# The hand-off folder is filled once, so that the checks that name
+# eco1-views while sign-off runs do not write the files that it reads.
+$(ECO1_HANDOFF)/copied: $(ECO1)/final.gds $(addprefix $(ECO1)/views/,$(ECO1_VIEWS)) $(ECO1)/handoff/sdc.done scripts/tech_setup.tcl
 	mkdir -p $(ECO1_HANDOFF)
 	cp $(ECO1)/final.gds $(ECO1_HANDOFF)/hzc.gds
 	cp $(ECO1)/hzc.lef $(ECO1_HANDOFF)/hzc.lef
@@ -119,6 +121,8 @@ eco1-views: $(ECO1)/final.gds $(addprefix $(ECO1)/views/,$(ECO1_VIEWS)) $(ECO1)/
 	cp $(ECO1)/final.spef $(ECO1_HANDOFF)/hzc.spef
 	cp $(addprefix $(ECO1)/views/,$(ECO1_VIEWS)) $(ECO1_HANDOFF)/
 	cp scripts/tech_setup.tcl $(ECO1_HANDOFF)/
+	touch $@
+eco1-views: $(ECO1_HANDOFF)/copied
 
 # The frozen table names every start cell that the patch removed and every
 # flop that it added to the clock tree, from the stage's own reports.
@@ -194,3 +198,8 @@ release-1.1:
 	done; \
 	if [ -n "$$failed" ]; then echo "make release-1.1: FAILED:$$failed"; exit 1; fi; \
 	echo "make release-1.1: SIGNOFF PASS for hzc and hzc_eco1, and every own check passed"
+
+# layout picture of the ECO database with its added cells in red
+image-eco1: $(ECO1)/final.gds
+	klayout -zz -rd def_file=$(ECO1)/final.def -rd start_def=$(BUILD)/final.def \
+	  -rd png=runs/hzc_eco1_route.png -r eco/eco1_image.py

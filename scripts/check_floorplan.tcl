@@ -88,6 +88,37 @@ proc in_notch {box} {
   lassign $box x0 y0 x1 y1
   expr {$x1 > $::notch_x + 0.001 && $y1 > $::notch_y + 0.001}
 }
+# A routed wire is read shape by shape: dbWire's bounding box comes back
+# from the Tcl interface as an object that has no methods.
+set wire_path [odb::dbWirePath]
+set wire_shape [odb::dbWirePathShape]
+set wire_paths [odb::dbWirePathItr]
+proc wire_in_notch {wire} {
+  $::wire_paths begin $wire
+  while {[$::wire_paths getNextPath $::wire_path]} {
+    while {[$::wire_paths getNextShape $::wire_shape]} {
+      set shape [$::wire_shape cget -shape]
+      if {[in_notch [box_um $shape]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+# highest routing level of a routed wire, vias by their upper layer
+proc wire_level {wire} {
+  set level 0
+  $::wire_paths begin $wire
+  while {[$::wire_paths getNextPath $::wire_path]} {
+    while {[$::wire_paths getNextShape $::wire_shape]} {
+      set layer [$::wire_shape cget -layer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $level} {
+        set level [$layer getRoutingLevel]
+      }
+    }
+  }
+  return $level
+}
 set intruders {}
 foreach inst [$block getInsts] {
   if {[in_notch [box_um [$inst getBBox]]]} {
@@ -108,7 +139,7 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && [in_notch [box_um [$wire getBBox]]]} {
+  if {$wire ne "NULL" && [wire_in_notch $wire]} {
     lappend intruders "wire of [$net getName]"
   }
 }
@@ -121,15 +152,20 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set kinds {}
+foreach intruder $intruders {
+  dict incr kinds [lindex $intruder 0]
+}
 verdict notch [expr {[llength $intruders] == 0}] \
-  "[llength $intruders] objects in the notch [lrange [lsort -unique $intruders] 0 4]"
+  "[llength $intruders] objects in the notch ([join [lmap {kind count} $kinds {list $kind $count}] {, }]) [lrange [lsort -unique $intruders] 0 4]"
 
 # utilization over the L
 # The starting figure counts the scan-inserted netlist, taps and macros of
 # START_DB (the database after scan insertion), or of CHECK_DB when none is
 # given. Timing repair resizes cells as well as adding them, so it cannot
 # be subtracted from a placed database. The placed figure counts every
-# instance of CHECK_DB.
+# instance of CHECK_DB but the fillers, which a routed database has in
+# every free site.
 set core_points [points_of [$block getCoreAreaPolygon]]
 set core_area [polygon_area $core_points]
 
@@ -137,6 +173,9 @@ proc instance_area {block} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isFiller]} {
+      continue
+    }
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   return $area
@@ -163,7 +202,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } else {
+  } elseif {![$master isFiller]} {
     incr cells
     if {[string match *_SL [$master getName]]} {
       incr slvt
@@ -390,14 +429,8 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  for {set op [$decoder next]} {$op != 10} {set op [$decoder next]} {
-    set layer [$decoder getLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit_level} {
-      incr wire_errors
-      break
-    }
+  if {[wire_level $wire] > $limit_level} {
+    incr wire_errors
   }
 }
 set max_level [$block getMaxRoutingLayer]

@@ -13,9 +13,11 @@ if CHECK_DB=tests/cases/floorplan_bad/bad.def openroad -no_init -no_splash -exit
 fi
 
 missed=""
-for item in outline notch utilization orientation macros keepout pin_sides scan; do
+for item in outline notch utilization orientation macros keepout pin_sides layers scan; do
   grep -q "^$item *FAIL" "$log" || missed="$missed $item"
 done
+# the planted wire, read shape by shape
+grep -q "^notch *FAIL.*wire 1" "$log" || missed="$missed notch-wire"
 if [ -n "$missed" ]; then
   echo "check_floorplan missed:$missed (see $log)"
   echo "0 passed, 1 failed"

@@ -1,7 +1,7 @@
 # Generates bad.def, which the floorplan check must reject: a rectangular
 # die, a survivor bank in the notch, the last level-0 bank in MY, a 10 um
-# channel, mask and primitive pins on the west edge, and a flop without scan
-# in a design without chains.
+# channel, mask and primitive pins on the west edge, a flop without scan in
+# a design without chains, and a routed wire on M8 in the notch.
 #   openroad -no_init -exit tests/cases/floorplan_bad/make_case.tcl
 
 source flow/config.tcl
@@ -57,6 +57,15 @@ for {set bit 0} {$bit < 8} {incr bit} {
     set y [expr {$y + 2.0}]
   }
 }
+
+# a wire of prim_valid on M8, above the signal layers, in the notch
+set wire [odb::dbWire_create [[ord::get_db_block] findNet prim_valid]]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[ord::get_db_tech] findLayer M8] ROUTED
+$encoder addPoint 140000 100008
+$encoder addPoint 150000 100008
+$encoder end
 
 write_def $case/bad.def
 
