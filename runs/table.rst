@@ -17,7 +17,8 @@ static drop. Run 104 gives the ECO session's own figures after extraction.
 Runs 105 to 111 are judged like run 101, with sign-off's cell area; run
 110 gives the fill stage's extracted figures before its ECO stopped. Runs
 114 and 115 give the ECO stage's own figures after extraction, at SS for
-setup and either corner for hold.
+setup and either corner for hold. Run 116 gives sign-off's figures of the
+ECO's build, with sign-off's cell area.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +239,12 @@ setup and either corner for hold.
      - 0
      - 0
      - not reported
+   * - 116 ECO 1 stage, tree taps
+     - ECO 1 patch
+     - ECO stage in two rounds, GDS, views and sign-off (``make eco1-views``, ``make signoff-eco1``)
+     - +21.1
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 7,610

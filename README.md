@@ -71,49 +71,48 @@ found six faults, each fixed and tested (Design review of hzc, ECO 1).
 
 Closed so far, each on the patched sources or on release 1.0's database
 rebuilt as in run 112. The figures of this section come from runs 113 to
-115, made on the sources of commits 3cd9700 to f3adcad:
+116, made on the sources of commits 3cd9700 to 35777f1:
 
 * The specification change (`eco/spec.patch`), the plan (ECO 1 of hzc) and
   its review.
 * The patched bench: every case of the change request, against the patched
   model, in the twelve runs of release 1.0 (sign-off `bench`, `coverage`
-  100% of lines and branches, `mutants` passed on `hzc_eco1`).
+  100% of lines and branches, `mutants` passed on `hzc_eco1`). Design
+  review of hzc, ECO 1 tests, names the run that holds each case.
 * Release 1.0's bench, unchanged, passes on the patched RTL except where
   it reads 0x06 as unmapped (`make eco1-release-bench`, a listed miss of
   the change request's "passes unchanged": review finding E1).
 * The crossing of the limit, accepted by sign-off's `crossings` with its
   structure (a `qualified` entry, `signoff/hzc_eco1.toml`).
 * The functional patch of the routed netlist (`eco/cone_patch.py`, run
-  113): 461 gates and 45 flops added, 329 dead gates removed, proved by
-  sign-off's `equiv` against the resynthesized netlist.
-* The ECO stage on the routed database (run 115, `make eco1-views` at
-  eight threads on run 112's database): routed with no violation, and
-  sign-off of `hzc_eco1` on it passed `equiv`, `frozen` (no start cell
-  moved), `bench`, `coverage`, `crossings`, `gatesim`, `rtl`, `lvs`,
-  `routing`, `placement`, `grid`, `power`, `ir` and the timing set-up
-  checks; 938 cells added against the goal of 1,012.
-* The hand-off fixes as scripts, checked on release 1.0's build: hand-off
-  SDCs per mode and corner within 0.002 ps of sign-off's slack in a bare
-  timer, shift-mode models at SS with aging and at FF held to the block's
-  shift timing, and 30,375 um2 as every model's area; each check fails on
-  its bad inputs.
+  113): 461 gates and 45 flops, proved by sign-off's `equiv` against the
+  resynthesized netlist.
+* The ECO stage on the routed database (run 116, `make eco1-views` at
+  eight threads): the new cells read each start signal at the nearest net
+  of its buffer tree, which brought the register crossing's read path from
+  -51.9 ps (run 115) to +312.7 ps. After its two rounds the block meets
+  setup by 21.1 ps at SS (release 1.0's own worst path) and hold by
+  10.0 ps at FF, with 837 cells added (goal: at most 1,012), 309 removed
+  and no start cell moved.
+* Sign-off of `hzc_eco1` on that build (run 116): every check passed but
+  `rebuilt`, which read a view while a check beside it copied the views
+  again (the copy is now made once), and `record`, which needs the
+  recorded run. The own checks on the same database passed: floorplan and
+  utilization (57.6% placed), clock wire share 92.3%, SLVT 3.2%, skew
+  62.8 / 46.5 / 38.0 ps at SS / TT / FF, clock slew 27.0 ps worst in both
+  modes, scan shift through all eight chains with the new flops (chain 2
+  1,167 flops, chain 7 78), the abstract, and the functional and
+  shift-mode models with the L's area.
+* The hand-off fixes: hand-off SDCs per mode and corner, read in a bare
+  timer, within 1 ps of sign-off's slack; shift-mode models at SS with
+  aging and at FF held to the block's shift timing; 30,375 um2 as every
+  model's area. Each check fails on its bad inputs.
 
 Open:
 
-* Setup at SS: the ECO stage of run 115 missed by 51.9 ps, on the read
-  mux of the register crossing (`core_select[1]` to `u_reg_cdc.hold[2]`,
-  through 20 slew buffers), and a second timing round by hand brought it
-  to -6.5 ps, with the spill count at -1.8 ps. Placing the new gates by
-  their loads left -35.7 ps on the same path (run 115), so the read mux
-  of the crossing needs its own treatment.
-* Slew: seven data pins of new gates at up to 105.9 ps against 80 ps,
-  and eleven clock pins of new `clk_reg` flops at 52.4 ps against 50 ps
-  at TT (run 115). The clock step now spreads the new flops over the
-  leaves; that change is not yet routed.
-* No clean run of `make release-1.1` has been made, so release 1.1 has
-  neither a sign-off record, committed views (`views/release_1.1`) nor a
-  release run, and the ECO's own checks have not run on its database.
-  The two-round ECO stage of `eco/eco1.mk` has not been run by make.
+* The clean run of `make release-1.1` with `--record` (run 117) and the
+  release run of `hzc_eco1`. Until they pass, release 1.1 is not signed
+  off.
 
 ## What is closed and what is open in release 1.0
 
