@@ -274,3 +274,14 @@ three changes:
   or 1 ps.
 * Every model gives the L's footprint, 30,375 um2, as its area, in place
   of the sum of the instance areas.
+* The scan chains gain the ECO's 45 new flops: chain 2 holds 1,167 flops
+  and inverts the shifted data (an odd count of inversions), chain 7, on
+  ``clk_reg``, holds 78, and the other chains are as in release 1.0. The
+  test program must take chain 2's inversion and both lengths from
+  release 1.1's chain table (``build/hzc_eco1/reports/scan_chains.txt``,
+  which the ECO stage writes and the scan shift check reads).
+* The pins, their order and the outline are those of release 1.0; sign-off
+  holds them to release 1.0's database (``frozen`` in
+  ``signoff/hzc_eco1.toml``). ``reg_wdata[10:2]``, unread in release 1.0,
+  now load the register port's write-data register for ``SURVIVOR_LIMIT``;
+  ``reg_wdata[31:11]`` stay unread.
