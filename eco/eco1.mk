@@ -202,4 +202,4 @@ release-1.1:
 # layout picture of the ECO database with its added cells in red
 image-eco1: $(ECO1)/final.gds
 	klayout -zz -rd def_file=$(ECO1)/final.def -rd start_def=$(BUILD)/final.def \
-	  -rd png=runs/hzc_eco1_route.png -r eco/eco1_image.py
+	  -rd png=runs/hzc_eco1_route.png -rd wires=1 -r scripts/layout_image.py

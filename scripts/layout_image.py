@@ -1,7 +1,11 @@
 # Placement or routing picture from a DEF, for klayout -zz
-#   klayout -zz -rd def_file=X.def -rd png=Y.png [-rd wires=1] -r scripts/layout_image.py
+#   klayout -zz -rd def_file=X.def -rd png=Y.png [-rd wires=1] \
+#     [-rd start_def=S.def] -r scripts/layout_image.py
+# With start_def (an ECO's start), every placed instance of X.def that
+# S.def does not have, fillers left out, is drawn as a solid red box.
 
 import os
+import re
 import pya
 
 lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
@@ -18,7 +22,7 @@ options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 1
 
 view = pya.LayoutView()
-view.load_layout(def_file, options, True)
+index = view.load_layout(def_file, options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
@@ -43,8 +47,41 @@ if globals().get("wires", "0") == "1":
     for name, color in (("M2", "#c8d8c0"), ("M3", "#d8c8c0"), ("M4", "#c0c8d8"),
                         ("M5", "#e0b0b0"), ("M6", "#b0b0e0"), ("M7", "#c0e0e0")):
         shown.setdefault(name, (color, 1))
+# cells added since start_def
+COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.S)
+
+
+def components(path):
+    text = open(path).read()
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    return {match.group(1): (match.group(2), int(match.group(3)), int(match.group(4)))
+            for match in COMPONENT.finditer(text[start:end])}
+
+
+if "start_def" in globals():
+    layout = view.cellview(index).layout()
+    top = view.cellview(index).cell
+    def_units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(def_file).read()).group(1))
+    added = layout.layer(pya.LayerInfo(1000, 0, "ADDED"))
+    start = components(start_def)
+    count = 0
+    for name, (master, x, y) in components(def_file).items():
+        if name in start or master.startswith("FILLER"):
+            continue
+        box = layout.cell(master).bbox()
+        x0 = round(x / def_units / layout.dbu)
+        y0 = round(y / def_units / layout.dbu)
+        top.shapes(added).insert(pya.Box(x0, y0, x0 + box.width(), y0 + box.height()))
+        count += 1
+    if count == 0:
+        raise SystemExit("layout_image: " + def_file + " adds no placed instance to " + start_def)
+    view.add_missing_layers()
+    shown["ADDED"] = ("#e00000", 0)
+    print(f"layout_image: {count} added instances marked")
+
 for layer in view.each_layer():
-    name = layer.source.split()[0]
+    name = "ADDED" if layer.source_layer == 1000 else layer.source.split()[0]
     layer.visible = name in shown
     if name in shown:
         color, pattern = shown[name]
