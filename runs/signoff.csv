@@ -16,3 +16,20 @@ hzc,setup_slack_ns,0.021097
 hzc,synth_cells,40651
 hzc,timed_endpoints,42456
 hzc,wire_length_um,321053
+hzc_eco1,bench_draws_held_peak,16
+hzc_eco1,bench_s2_pair_cycles,3
+hzc_eco1,bench_test_rate,1
+hzc_eco1,bench_update_rate,0.5
+hzc_eco1,cell_area_um2,7609.65
+hzc_eco1,core_area_um2,36280.5
+hzc_eco1,die_area_um2,37968.8
+hzc_eco1,excepted_endpoints,328
+hzc_eco1,exceptions,21
+hzc_eco1,hold_slack_ns,0.010001
+hzc_eco1,max_delays_ns,4.909
+hzc_eco1,period_ns,0.909
+hzc_eco1,power_mw,56.0017
+hzc_eco1,setup_slack_ns,0.021108
+hzc_eco1,synth_cells,40009
+hzc_eco1,timed_endpoints,42681
+hzc_eco1,wire_length_um,327615
