@@ -1,8 +1,8 @@
 Release notes of hzc
 ====================
 
-Release 1.1 (in progress)
--------------------------
+Release 1.1
+-----------
 
 Release 1.1 is ECO 1 on release 1.0's routed database. It adds
 ``SURVIVOR_LIMIT`` at 0x06: bits [10:0], reset 1,024, taken by each bin at
@@ -20,8 +20,31 @@ one for each mode and corner, that read nothing outside the hand-off;
 shift-mode timing models at the slow corner with aging and at the fast
 corner; and the L's footprint, 30,375 um2, as the area of every model.
 
-Release 1.1 is not signed off: no clean run of ``make release-1.1`` has
-been made yet. The README lists what stands and what is open.
+Release 1.1 is signed off. Run 117 is one ``make release-1.1
+RECORD=--record`` at eight threads from a clean checkout of commit
+7877290: release 1.0 was rebuilt and said SIGNOFF PASS with every own
+check passed, and ``signoff run signoff/hzc_eco1.toml`` on the ECO's
+database said SIGNOFF PASS with every own check of the ECO's database
+passed. The record of ``hzc_eco1`` is in ``runs/signoff.csv`` (commit
+436044e), and ``signoff run signoff/hzc_eco1.toml --release`` (``make
+release-eco1``) then passed on the same build, as did release 1.0's
+release run.
+
+What changed from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* RTL: ``hzc_regs``, ``hzc_reg_cdc``, ``hzc_mask_unit`` and the top's
+  wiring, as ``eco/rtl.patch``; ``rtl/`` itself is release 1.0's.
+* Layout: 837 cells added as sign-off counts them (506 of the patch, 45
+  of them flops, 330 of the repair, and one register renamed), 309
+  removed, 27 resized, no start cell moved; ports,
+  pins, outline, placement and the clock tree are release 1.0's, and 2,211
+  nets were routed again.
+* Timing: setup +21.1 ps at SS (release 1.0's own path), hold +10.0 ps at
+  FF; the register crossing's read path has 312.8 ps to spare.
+* Scan: chain 2 holds 1,167 flops and inverts, chain 7 holds 78.
+* Views: ``views/release_1.1``, with the hand-off SDCs per mode and corner
+  and the shift-mode models.
 
 Release 1.0
 -----------

@@ -17,7 +17,7 @@ static drop. Run 104 gives the ECO session's own figures after extraction.
 Runs 105 to 111 are judged like run 101, with sign-off's cell area; run
 110 gives the fill stage's extracted figures before its ECO stopped. Runs
 114 and 115 give the ECO stage's own figures after extraction, at SS for
-setup and either corner for hold. Run 116 gives sign-off's figures of the
+setup and either corner for hold. Runs 116 and 117 give sign-off's figures of the
 ECO's build, with sign-off's cell area.
 
 .. list-table::
@@ -242,6 +242,15 @@ ECO's build, with sign-off's cell area.
    * - 116 ECO 1 stage, tree taps
      - ECO 1 patch
      - ECO stage in two rounds, GDS, views and sign-off (``make eco1-views``, ``make signoff-eco1``)
+     - +21.1
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 7,610
+   * - 117 release 1.1, clean run
+     - ECO 1 patch on 7877290
+     - ``make release-1.1`` from a clean checkout: release 1.0 and ECO 1 signed off
      - +21.1
      - 0.0
      - +10.0

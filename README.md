@@ -10,49 +10,84 @@ block of W = 225 um with nine SRAM macros and 16 tile lanes.
 
 ![routed hzc with its signal wires and M9 straps, level-0 banks along the north edge](runs/hzc_route.png)
 
-**Status: release 1.1 in progress, release 1.0 signed off.** Release 1.1
-is ECO 1, which adds the register `SURVIVOR_LIMIT` (0x06): a driver can cap
-the survivor records that a bin stores, and with them the time for which
-the bin-end retest holds `prim_ready` low (ECO 1 of hzc). It is made as a
-scripted ECO on release 1.0's routed database, with every RTL, bench and
-specification change as a patch in `eco/`, and it carries three hand-off
-fixes: hand-off SDCs whose port budgets are numbers, shift-mode timing
-models, and the L's footprint as the models' area. What stands and what is
-open is listed under "Release 1.1" below; it is not signed off.
+**Status: release 1.1 signed off; release 1.0 still rebuilds and signs
+off unchanged.** Run 117 is one `make release-1.1 RECORD=--record` at
+eight threads from a clean checkout of commit 7877290: it rebuilt release
+1.0, whose sign-off said SIGNOFF PASS with every own check passed, then
+applied ECO 1 to its routed database, and sign-off of `hzc_eco1` said
+SIGNOFF PASS with every own check on the ECO's database passed. Its
+record is in `runs/signoff.csv` (commit 436044e), with release 1.0's rows
+unchanged, and `signoff run signoff/hzc_eco1.toml --release` (`make
+release-eco1`) and `signoff run signoff/hzc.toml --release` (`make
+release`) then passed on the same build. Every figure below is from
+run 117, and release 1.0's are those of run 112, which run 117 repeated.
 
-**Release 1.0, signed off.** Run 112 is one `make signoff` at
-eight threads from a clean checkout of commit 3b284bf: sign-off said
-SIGNOFF PASS with every check passed in both modes and at every corner,
-and every own check passed in the same invocation. Its figures are the
-record in `runs/signoff.csv` (commit f46cd59), and `signoff run
-signoff/hzc.toml --release` then passed on the same build with nothing
-open (`make release`). Every figure below is from run 112.
+**Release 1.0, signed off.** Run 112 is one `make signoff` at eight
+threads from a clean checkout of commit 3b284bf: sign-off said SIGNOFF
+PASS with every check passed in both modes and at every corner, and every
+own check passed in the same invocation. Its figures are the record in
+`runs/signoff.csv` (commit f46cd59), and `signoff run signoff/hzc.toml
+--release` then passed on the same build with nothing open (`make
+release`).
+
+## Release 1.1
+
+Release 1.1 is ECO 1, which adds the register `SURVIVOR_LIMIT` (0x06):
+a driver can cap the survivor records that a bin stores, and with them the
+time for which the bin-end retest holds `prim_ready` low (ECO 1 of hzc).
+The limit is 11 bits, 1,024 after the core reset, taken by each bin at its
+bin begin; a primitive that finds its bin's limit reached is emitted at
+its first test and counted in `SPILL_COUNT`. With the reset value the block
+behaves as release 1.0.
+
+It is made as a scripted ECO on release 1.0's routed database
+(`eco/eco1.mk`, `eco/eco1.tcl`), with every RTL, bench and specification
+change as a patch in `eco/` and release 1.0's files left as released:
+synthesis of the patched RTL with release 1.0's settings, a functional
+patch of the routed netlist proved by sign-off's `equiv` (461 gates and
+45 flops), the new cells placed with every start cell locked and reading
+each start signal at the nearest net of its buffer tree, the new flops on
+leaf buffers of the existing clock tree and in the scan chains, two rounds
+of repair and incremental routing, fill, GDS and views. Sign-off's
+`frozen` holds ports, pins, pin order, outline, placement and the clock
+tree to release 1.0's database, with each exception named.
+
+It also carries three hand-off fixes: hand-off SDCs whose port budgets are
+numbers, one for each mode and corner, that read nothing outside the
+hand-off; shift-mode timing models at SS with aging and at FF; and the L's
+footprint, 30,375 um2, as every model's area (Integration notes of hzc,
+Views of release 1.1).
+
+![release 1.1 routed, with the cells that ECO 1 added in red](runs/hzc_eco1_route.png)
 
 ## Targets and results
 
-| target | specification | measured | source |
-|---|---|---|---|
-| sustained test rate | at least 0.99 tile per lane per cycle | 1.0 | bench `+test=workload` |
-| sustained update rate | at least 0.495 | 0.5 | bench `+test=workload` |
-| draws in flight | up to 16, the 17th waits | 16 held, the 17th waits | bench `+test=review` |
-| RTL line and branch coverage | 90% | 100%, 100% | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 19 of 20 (95%); the three survivors caught by `make test-whitebox` | sign-off `mutants`, own bench |
-| core clock | 0.909 ns at SS, hold at SS and FF | setup +21.1 ps (func SS), hold +8.1 ps (FF) | sign-off `slack` |
-| shift | 10 ns, `scan_en` timed | setup +395.8 ps (SS), hold +8.1 ps (FF) | sign-off `slack` |
-| instances | about 50,000 | 55,495 placed cells with taps and buffers, 9 macros | sign-off `placement` |
-| outline | W = 225 um, die area 37,780 to 38,160 um2 | 225 x 168.75 um, 37,969 um2 | sign-off `goals` |
-| utilization over the L | 52 +- 0.5% after scan | 52.1% | own floorplan check |
-| SLVT share | at most 25% | 3.1% of cells | own check |
-| clock skew, every sink with SRAM clock pins | 80 ps | 62.2 ps SS, 46.1 ps TT, 38.0 ps FF | own check |
-| port registers near the mean clock arrival | within 5% of the period | 12.0 ps against 45.5 ps | sign-off `clocks` |
-| max transition | 80 ps data, 50 ps clock | data: 0 pins over, worst 72.9 ps at SS; clock: 27.0 ps worst tree pin at SS | sign-off `electrical`, own check |
-| M5/M6 share of clock wire above the leaves | at least 90% | 92.3% | own check |
-| static IR drop | 2% per rail | 1.21% VDD, 1.28% VSS | sign-off `ir` |
-| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off |
-| gate-level simulation | every run on both netlists | 24 of 24 | sign-off `gatesim` |
-| scan shift | every chain | 8 chains flushed | own check |
-| abstract and timing models | the L with a free notch; models within 1% or 1 ps | pass | own checks |
-| power, workload at 0.909 ns | (estimate, typical-only SRAM views) | 56.0 mW | sign-off `power` |
+| target | specification | release 1.0 (run 112) | release 1.1 (run 117) | source |
+|---|---|---|---|---|
+| sustained test rate | at least 0.99 tile per lane per cycle | 1.0 | 1.0 | bench `+test=workload` |
+| sustained update rate | at least 0.495 | 0.5 | 0.5 | bench `+test=workload` |
+| draws in flight | up to 16, the 17th waits | 16 held, the 17th waits | the same | bench `+test=review` |
+| RTL line and branch coverage | 90% | 100%, 100% | 100%, 100% (patched bench) | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 19 of 20 (95%); the three survivors caught by `make test-whitebox` | 93.3%, 95% | sign-off `mutants`, own bench |
+| core clock | 0.909 ns at SS, hold at SS and FF | setup +21.1 ps (func SS), hold +8.1 ps (FF) | setup +21.1 ps, hold +10.0 ps | sign-off `slack` |
+| shift | 10 ns, `scan_en` timed | setup +395.8 ps (SS), hold +8.1 ps (FF) | setup +312.8 ps, hold +10.0 ps | sign-off `slack` |
+| ECO: start cells moved | 0 | | 0 | sign-off `goals` |
+| ECO: cells added | at most 1,012 (the 506-cell patch and one repair cell each) | | 837 (309 removed, 27 resized) | sign-off `goals`, `frozen` |
+| instances | about 50,000 | 55,495 placed cells with taps and buffers, 9 macros | 56,023 | sign-off `placement` |
+| outline | W = 225 um, die area 37,780 to 38,160 um2 | 225 x 168.75 um, 37,969 um2 | the same | sign-off `goals`, `frozen` |
+| utilization over the L | 52 +- 0.5% after scan | 52.1% | 52.1% at the start, 57.6% placed | own floorplan check |
+| SLVT share | at most 25% | 3.1% of cells | 3.2% | own check |
+| clock skew, every sink with SRAM clock pins | 80 ps | 62.2 ps SS, 46.1 ps TT, 38.0 ps FF | 62.8, 46.5, 38.0 ps | own check |
+| port registers near the mean clock arrival | within 5% of the period | 12.0 ps against 45.5 ps | 12.0 ps | sign-off `clocks` |
+| max transition | 80 ps data, 50 ps clock | data: 0 pins over, worst 72.9 ps at SS; clock: 27.0 ps worst tree pin at SS | data: worst 71.6 ps; clock: 27.0 ps | sign-off `electrical`, own check |
+| M5/M6 share of clock wire above the leaves | at least 90% | 92.3% | 92.3% | own check |
+| static IR drop | 2% per rail | 1.21% VDD, 1.28% VSS | 1.21%, 1.28% | sign-off `ir` |
+| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | the same | sign-off |
+| gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | sign-off `gatesim` |
+| scan shift | every chain | 8 chains flushed | 8 chains flushed, the 45 new flops in chains 2 and 7 | own check |
+| abstract and timing models | the L with a free notch; models within 1% or 1 ps | pass | pass, with the shift-mode models and the L's area | own checks |
+| hand-off SDCs | sign-off's slack within 1 ps in a bare timer | (not made) | within 0.002 ps, every mode and corner | own check |
+| power, workload at 0.909 ns | (estimate, typical-only SRAM views) | 56.0 mW | 56.0 mW | sign-off `power` |
 
 The level is flat, so there is no flat-timing script across levels.
 Sign-off marks three checks not applicable: `antenna`, since the kit has
@@ -60,59 +95,48 @@ no antenna rules; `levels`, since no macro is a hardened block; and
 `faults`, since none is listed. Its `lvs` traces the GDS's metal and vias
 to the cells' pins and extracts no device, because ASAP7 has no LVS deck.
 
-## Release 1.1
+## What is closed and what is open in release 1.1
 
-ECO 1 changes the RTL in three modules (`eco/rtl.patch`): the register
-port sends a write of 0x06 over the read handshake, the core keeps the
-limit, and each bin takes it at its bin begin; the store decision uses a
-flag flop, `at_limit`, so that the full test stays out of the cycle that
-drives the mask queue's write enables (run 114). The review of the plan
-found six faults, each fixed and tested (Design review of hzc, ECO 1).
-
-Closed so far, each on the patched sources or on release 1.0's database
-rebuilt as in run 112. The figures of this section come from runs 113 to
-116, made on the sources of commits 3cd9700 to 35777f1:
+Closed, with the run that shows it:
 
 * The specification change (`eco/spec.patch`), the plan (ECO 1 of hzc) and
-  its review.
-* The patched bench: every case of the change request, against the patched
-  model, in the twelve runs of release 1.0 (sign-off `bench`, `coverage`
-  100% of lines and branches, `mutants` passed on `hzc_eco1`). Design
-  review of hzc, ECO 1 tests, names the run that holds each case.
-* Release 1.0's bench, unchanged, passes on the patched RTL except where
-  it reads 0x06 as unmapped (`make eco1-release-bench`, a listed miss of
-  the change request's "passes unchanged": review finding E1).
+  its review before the patch: six findings, E1 to E6, each fixed and
+  tested (Design review of hzc, ECO 1 review).
+* The patched bench: every case of the change request against the patched
+  model, in the twelve runs of release 1.0; Design review of hzc, ECO 1
+  tests, names the run that holds each case (run 117: sign-off `bench`,
+  `coverage`, `mutants`).
 * The crossing of the limit, accepted by sign-off's `crossings` with its
-  structure (a `qualified` entry, `signoff/hzc_eco1.toml`).
-* The functional patch of the routed netlist (`eco/cone_patch.py`, run
-  113): 461 gates and 45 flops, proved by sign-off's `equiv` against the
-  resynthesized netlist.
-* The ECO stage on the routed database (run 116, `make eco1-views` at
-  eight threads): the new cells read each start signal at the nearest net
-  of its buffer tree, which brought the register crossing's read path from
-  -51.9 ps (run 115) to +312.7 ps. After its two rounds the block meets
-  setup by 21.1 ps at SS (release 1.0's own worst path) and hold by
-  10.0 ps at FF, with 837 cells added (goal: at most 1,012), 309 removed
-  and no start cell moved.
-* Sign-off of `hzc_eco1` on that build (run 116): every check passed but
-  `rebuilt`, which read a view while a check beside it copied the views
-  again (the copy is now made once), and `record`, which needs the
-  recorded run. The own checks on the same database passed: floorplan and
-  utilization (57.6% placed), clock wire share 92.3%, SLVT 3.2%, skew
-  62.8 / 46.5 / 38.0 ps at SS / TT / FF, clock slew 27.0 ps worst in both
-  modes, scan shift through all eight chains with the new flops (chain 2
-  1,167 flops, chain 7 78), the abstract, and the functional and
-  shift-mode models with the L's area.
-* The hand-off fixes: hand-off SDCs per mode and corner, read in a bare
-  timer, within 1 ps of sign-off's slack; shift-mode models at SS with
-  aging and at FF held to the block's shift timing; 30,375 um2 as every
-  model's area. Each check fails on its bad inputs.
+  structure (a `qualified` entry in `signoff/hzc_eco1.toml`), and the
+  bench's sweep of a write meeting a bin begin in each cycle of the
+  crossing.
+* The functional patch (`eco/cone_patch.py`, run 113), proved by `equiv`.
+* The ECO stage (runs 114 to 116): in run 116 the new cells read each
+  start signal at the nearest net of its buffer tree, which brought the
+  register crossing's read path from -51.9 ps (run 115) to +312.7 ps.
+* Sign-off of `hzc_eco1` with every check, its own checks, the record and
+  the release run (run 117), and release 1.0's sign-off, own checks and
+  release run in the same build.
+* The hand-off fixes, each with its check and the check's bad inputs
+  (run 117).
 
-Open:
+Open, and weaknesses:
 
-* The clean run of `make release-1.1` with `--record` (run 117) and the
-  release run of `hzc_eco1`. Until they pass, release 1.1 is not signed
-  off.
+* Release 1.0's bench, unchanged, fails its `registers` run on the
+  patched RTL, where it writes 0x06 and expects to read 0; the other
+  eleven runs pass (`make eco1-release-bench`). This is a listed miss of
+  the change request's "passes unchanged", which no register at 0x06 can
+  meet (finding E1).
+* The patch finder rests on simulation; only sign-off's `equiv` proves
+  its result, and it took nine attempts to reach a proved patch (run 113).
+* A read of `SURVIVOR_LIMIT` while the core is in reset returns 0 or the
+  value from before the reset, by the rule that the specification gives
+  for every core register, and never the 1,024 that the reset sets; the
+  specification does not repeat the rule for this register by name.
+* `eco/release_bench.sh` repeats part of the model set-up of the
+  white-box bench's script.
+* The open items of release 1.0 below hold for release 1.1 as well, but
+  for the hand-off SDCs.
 
 ## What is closed and what is open in release 1.0
 
@@ -153,7 +177,8 @@ Open:
 * The macro power in the drop and power figures is the kit's placeholder
   views' power plus the specification's figures, so both are estimates.
 * The mode SDCs read the sign-off command's SDC helper for the port
-  budgets, which the integration flow has to provide.
+  budgets, which the integration flow has to provide (release 1.1's
+  hand-off SDCs do not).
 
 ## Using it
 
@@ -178,6 +203,8 @@ protocol models.
 | `make release-1.1` | release 1.0 from a clean build with its sign-off and own checks, then ECO 1 on its database, `hzc_eco1`'s sign-off and every own check on the ECO's database; fails unless both say SIGNOFF PASS and every check passes; `RECORD=--record` writes both levels' figures |
 | `make eco1-src`, `make eco1-views` | the patched sources in `build/hzc_eco1/src`; the ECO stage on release 1.0's database and release 1.1's hand-off views in `build/hzc_eco1/handoff` |
 | `make eco1-checks`, `make eco1-release-bench` | the own checks on the ECO's database; release 1.0's bench on the patched RTL |
+| `make release-eco1` | on the build that `make release-1.1` left, once its record is committed: `signoff run signoff/hzc_eco1.toml --release` |
+| `make image-eco1` | the routed picture of the ECO's database with its added cells, in `runs/` |
 | `make model` | the Murphi models of the scoreboard and the pipeline (installs Debian's rumur if missing) |
 | `make xcheck` | the four-state reset check in Icarus |
 
