@@ -5,19 +5,29 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN := hzc
-BUILD := build/$(DESIGN)
+# LEVEL=hzc_1200 runs the stages below for the 1.2 GHz speed grade, in its
+# own build folder, from its own sources and mode SDCs (grade/grade.mk
+# makes the sources and calls these rules).
+LEVEL ?= hzc
+export HZC_LEVEL := $(LEVEL)
+# BUILD=build/NAME runs a level in another folder, for a trial beside the
+# level's own build.
+BUILD ?= build/$(LEVEL)
+export HZC_BUILD_DIR := $(BUILD)
+DESIGN_JSON := $(if $(filter hzc,$(LEVEL)),design.json,build/$(LEVEL)/src/design.json)
+SDC_DIR := $(if $(filter hzc,$(LEVEL)),constraints,constraints/$(LEVEL))
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 THREADS ?= 8
 export THREADS
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell test -f $(DESIGN_JSON) && python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export RTL_FILES := $(RTL)
 COMMON := flow/setup.tcl
 TECH := $(BUILD)/tech
-CONSTRAINTS := $(TECH)/tech_flow.tcl $(TECH)/tech.sdc constraints/tech.sdc constraints/func.sdc
+CONSTRAINTS := $(TECH)/tech_flow.tcl $(TECH)/tech.sdc constraints/tech.sdc $(SDC_DIR)/func.sdc
 OPENROAD := openroad -no_init -no_splash -exit
-SIGNOFF := signoff run -j $(THREADS) signoff/$(DESIGN).toml
+SIGNOFF := signoff run -j $(THREADS) signoff/$(LEVEL).toml
 
 .PHONY: all signoff-checks release tech test-tech test-whitebox update-views check-abstract test-abstract check-views test-views synth floorplan place cts tree route groute droute final eco gds views checks test-clock signoff early check-floorplan test-check image image-route model xcheck check-derates ci clean FORCE
 all: place
@@ -58,7 +68,7 @@ $(TECH)/tech.sdc $(TECH)/tech_flow.tcl &: FORCE
 tech: $(TECH)/tech.sdc $(TECH)/tech_flow.tcl
 
 # synthesis
-$(eval $(call stamp,synth,design.json $(RTL) flow/synth.tcl,synthesis))
+$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL) flow/synth.tcl,synthesis))
 $(BUILD)/1_synth.v: $(STAMPS)/synth.md5
 	yosys -c flow/synth.tcl > $(LOGS)/1_synth.log
 	cp $@ $(BUILD)/synth.v
@@ -159,7 +169,7 @@ gds: $(BUILD)/final.gds
 
 # checks
 early: $(BUILD)/3_place.odb
-	$(SIGNOFF) --early $< --out build/signoff/$(DESIGN).early
+	$(SIGNOFF) --early $< --out build/signoff/$(LEVEL).early
 
 check-floorplan: $(BUILD)/3_place.odb
 	CHECK_DB=$< START_DB=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(LOGS)/check_floorplan.log
@@ -256,3 +266,4 @@ clean:
 	rm -rf $(BUILD)
 
 include eco/eco1.mk
+include grade/grade.mk

@@ -1,8 +1,23 @@
 # hzc flow settings by stage
 
 # design and kit
+# The level names the build: hzc is release 1.0's block at 1.1 GHz,
+# hzc_1200 the 1.2 GHz speed grade of release 1.1's function. A level other
+# than hzc has its own build folder and its own mode SDCs in a folder of
+# constraints/ named after it.
 set design hzc
-set build_dir build/hzc
+set level hzc
+if {[info exists ::env(HZC_LEVEL)]} {
+  set level $::env(HZC_LEVEL)
+}
+if {$level ni {hzc hzc_1200}} {
+  error "config: unknown level $level"
+}
+set build_dir build/$level
+if {[info exists ::env(HZC_BUILD_DIR)]} {
+  set build_dir $::env(HZC_BUILD_DIR)
+}
+set sdc_dir [expr {$level eq "hzc" ? "constraints" : "constraints/$level"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set threads 8
@@ -47,7 +62,8 @@ foreach {corner tag} {slow SS fast FF} {
 # the floorplan check holds to 25% of the cells.
 set synth_libs [lsearch -all -inline $libs(slow) *_LVT_*]
 set synth_seq_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-set synth_period_ps 909
+# The target is the level's core clock period.
+set synth_period_ps [dict get {hzc 909 hzc_1200 833} $level]
 # Flops without a scan twin stay out, so every flop maps to DFFHQN.
 set synth_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -104,8 +120,11 @@ set place_density 0.62
 # capacitance limits still hold, with a sixth of the buffers.
 set max_wire_length 100
 set signal_layers {M2 M7}
-# SLVT stays out until timing repair after the clock tree.
+# SLVT stays out until timing repair after the clock tree, except in the
+# speed grade's setup repair at the end of placement.
 set place_dont_use [concat $synth_dont_use *_SL]
+set place_setup_repair [expr {$level ne "hzc"}]
+set place_repair_utilization 75
 
 # clock tree
 # First pass: the tool's tree with clustered leaves, LVT buffers. SLVT is

@@ -49,6 +49,19 @@ free_scan_enable
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 hold_scan_enable
+
+# setup repair on the placed block
+# Only the speed grade repairs here. At 833 ps its placed block starts
+# 154 ps short, and a clock tree and router built around that start waste
+# their own repair on it. Sizing and threshold swaps close it to within
+# 15 ps before the tree.
+if {$place_setup_repair} {
+  unset_dont_use [get_lib_cells *_SL]
+  set_dont_use [get_lib_cells $synth_dont_use]
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 \
+    -max_utilization $place_repair_utilization
+}
 global_connect
 detailed_placement
 check_placement -verbose

@@ -27,7 +27,7 @@ proc load_stage {name} {
 
 proc load_constraints {} {
   source $::tech_flow
-  read_sdc constraints/func.sdc
+  read_sdc $::sdc_dir/func.sdc
 }
 
 # scan_en during repair

@@ -188,12 +188,13 @@ if {[info exists ::env(START_DB)]} {
   odb::read_db $start_db $::env(START_DB)
   set start_block [[$start_db getChip] getBlock]
 }
-set starting [expr {100.0 * [instance_area $start_block] / $core_area}]
+set starting_area [instance_area $start_block]
+set starting [expr {100.0 * $starting_area / $core_area}]
 set placed [expr {100.0 * $used / $core_area}]
 verdict utilization [expr {abs($starting - $utilization_target) <= $utilization_tolerance
   && $placed <= $utilization_ceiling}] \
-  [format "%.1f%% at the start (target %.1f +- %.1f), %.1f%% placed (at most %.0f), of %.0f um2" \
-    $starting $utilization_target $utilization_tolerance $placed $utilization_ceiling $core_area]
+  [format "%.2f%% at the start (%.1f um2, target %.1f +- %.1f), %.1f%% placed (at most %.0f), of %.0f um2" \
+    $starting $starting_area $utilization_target $utilization_tolerance $placed $utilization_ceiling $core_area]
 
 set macros {}
 set slvt 0

@@ -1,6 +1,6 @@
 # Timing of the routed block at one corner, for its timing model and the
 # model's check. Needs the settings, build_dir and corner, and tech_flow
-# where the build folder is not build/hzc. VIEW_MODE=shift reads the shift
+# where the build folder is not the level's. VIEW_MODE=shift reads the shift
 # SDC in place of the functional one.
 
 set tags {slow SS typical TT fast FF}
@@ -20,7 +20,7 @@ read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
 set ::clock_tree_built 1
 if {![info exists tech_flow]} {
-  set tech_flow build/hzc/tech/tech_flow.tcl
+  set tech_flow build/$level/tech/tech_flow.tcl
 }
 source $tech_flow
 
@@ -38,7 +38,7 @@ set view_mode func
 if {[info exists ::env(VIEW_MODE)]} {
   set view_mode $::env(VIEW_MODE)
 }
-read_sdc constraints/$view_mode.sdc
+read_sdc $sdc_dir/$view_mode.sdc
 foreach command $port_commands {
   rename $command {}
   rename sdc_$command $command

@@ -17,7 +17,7 @@ if {![dict exists $tags $corner]} {
   error "corner must be one of [dict keys $tags]"
 }
 set tag [dict get $tags $corner]
-set source_sdc constraints/$mode.sdc
+set source_sdc $sdc_dir/$mode.sdc
 set_thread_count $threads
 
 # routed block at this corner alone

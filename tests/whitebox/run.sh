@@ -28,7 +28,10 @@ module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
 endmodule
 MODEL
 
-files=$(cd "$root" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# WHITEBOX_SOURCES names another source folder (rtl/ and design.json), such
+# as the speed grade's patched copy, from the project's root.
+sources=${WHITEBOX_SOURCES:-.}
+files=$(cd "$root" && python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$sources/design.json")
 
 # One run on the RTL with the files of $2 replacing theirs; 0 on a pass,
 # 1 on a checked failure, 2 when it did not run to a verdict
@@ -70,7 +73,7 @@ run() {
 mutate() {
     local folder=$1 file=$2 instance=$3 before=$4 after=$5
     mkdir -p "$folder"
-    python3 - "$root/$file" "$folder/$(basename "$file")" "$instance" "$before" "$after" <<'EDIT'
+    python3 - "$root/$sources/$file" "$folder/$(basename "$file")" "$instance" "$before" "$after" <<'EDIT'
 import sys
 source, target, instance, before, after = sys.argv[1:]
 text = open(source).read()

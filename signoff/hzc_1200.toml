@@ -1,0 +1,129 @@
+include = "signoff/hzc_1200.limits.toml"
+design = "build/hzc_1200/src/design.json"
+patience = 4
+
+# hzc_1200: release 1.1's function closed at 1.2 GHz in release 1.1's notch
+# make grade-src applies ECO 1's patches and the grade's timing patch to a
+# copy of release 1.0's sources in build/hzc_1200/src, and the grade's build
+# runs release 1.0's flow there with the mode SDCs of constraints/hzc_1200.
+[vars]
+build = "build/hzc_1200"
+database = "final.odb"
+
+[files]
+synth = "$build/synth.v"
+odb = "$build/$database"
+gds = "$build/final.gds"
+
+# outline and pins of release 1.1
+# Release 1.1 kept release 1.0's outline, ports, pins and pin order, so the
+# grade is held to release 1.0's database after pin placement, which the
+# release target builds in the same invocation. Placement and clock tree
+# are the grade's own.
+[frozen]
+start = "build/hzc/2_3_pins.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# kit memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hzc_1200/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hzc_1200/shift.sdc"]
+
+# functional ports in shift
+# As in release 1.0 and 1.1: they keep their functional budgets in shift.
+[[timing.port]]
+name = ["prim_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = ["mask_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+# scan ports in shift and in func, as in release 1.0 and 1.1
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# ignored input bits
+[[allow]]
+what = "unread_input"
+names = ["prim_data[0]", "prim_data[1]", "prim_data[2]", "prim_data[3]", "prim_data[4]", "prim_data[5]", "prim_data[6]", "prim_data[7]", "prim_data[8]", "prim_data[9]", "prim_data[10]", "prim_data[11]", "prim_data[12]", "prim_data[13]", "prim_data[14]", "prim_data[15]", "prim_data[16]"]
+reason = "bits 16 to 0 of the primitive word are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest writable register, SURVIVOR_LIMIT, has eleven bits"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func", "shift"]
+reason = "asynchronous reset pins into three-flop reset synchronizers"
+
+# register crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_cdc.request", "u_reg_cdc.acknowledge", "cull_enable", "retest_enable"]
+reason = "read and write request into clk_core, its acknowledge into clk_reg, and CONTROL into clk_core, each a level through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_select"]
+to = ["u_reg_cdc.hold"]
+reason = "read select held while the request is open, and the hold register loads only on the synchronized request"
+
+# SURVIVOR_LIMIT
+# The write flag and data are held from one clk_reg cycle before the
+# request rises until the acknowledge has been seen, and the core loads the
+# limit, and raises its acknowledge, only on the synchronized request.
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_request_write", "u_regs.core_write_data"]
+to = ["u_reg_cdc.limit", "u_reg_cdc.hold", "u_reg_cdc.acknowledge"]
+reason = "write flag and data held while the request is open, taken only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cdc.hold"]
+to = ["reg_rdata"]
+reason = "hold register stable from the acknowledge on, and read data taken only on the synchronized acknowledge"
