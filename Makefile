@@ -261,6 +261,9 @@ ci:
 	$(MAKE) test-whitebox
 	$(MAKE) eco1-src
 	$(SIGNOFF_ECO1) --only lock,design,bench --out build/signoff/ci_eco1
+	$(MAKE) grade-src
+	$(SIGNOFF_GRADE) --only lock,design,bench,coverage,mutants --out build/signoff/ci_grade
+	$(MAKE) grade-bench
 
 clean:
 	rm -rf $(BUILD)

@@ -24,6 +24,19 @@ gds = "$build/final.gds"
 start = "build/hzc/2_3_pins.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# committed hand-off views of release 2.0
+[[rebuilt]]
+committed = "views/release_2.0/hzc.lef"
+built = "$build/handoff/hzc.lef"
+
+[[rebuilt]]
+committed = "views/release_2.0/hzc_*.lib"
+built = "$build/handoff/hzc_*.lib"
+
+[[rebuilt]]
+committed = "views/release_2.0/*.sdc"
+built = "$build/handoff/*.sdc"
+
 # kit memories
 [[macro]]
 name = "fakeram_256x128"

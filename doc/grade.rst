@@ -1,0 +1,267 @@
+Speed grade hzc_1200
+====================
+
+The speed grade ``hzc_1200`` is release 1.1's function closed at 1.2 GHz
+(``clk_core`` 0.833 ns at SS) as a new layout in the same notch of the
+raster engine, with the same pins. The product that runs the raster front
+end at 1.2 GHz ships in the cockpit controller too, so the grade keeps
+every target of the automotive grade: the +6% aging derate at SS, hold
+without aging credit, 80 ps data and 50 ps clock transitions, the M5/M6
+clock trunks and at most 25% SLVT cells. Release 1.0 and release 1.1 build
+and sign off as before. The grade ships as release 2.0.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.1
+     - ``hzc_1200``
+   * - core clock at SS 0.63 V 100 C, aging derate +6%
+     - 0.909 ns
+     - 0.833 ns
+   * - setup and hold uncertainty
+     - 27 and 8 ps
+     - 27 and 8 ps
+   * - primitive input and ``prim_ready``, from the mean register clock
+     - 365 ps
+     - 365 ps
+   * - mask output and ``mask_ready``
+     - 455 ps
+     - 455 ps
+   * - register port on ``clk_reg`` (250 MHz)
+     - 1.6 ns
+     - 1.6 ns
+   * - shift clocks, ``scan_en`` timed in ``shift``
+     - 100 MHz
+     - 100 MHz
+   * - data and clock transition
+     - 80 and 50 ps
+     - 80 and 50 ps
+   * - skew, SRAM clock pins included
+     - 80 ps
+     - 80 ps
+   * - clock wire above the leaf level on M5 and M6
+     - at least 90%
+     - at least 90%
+   * - SLVT cells
+     - at most 25%
+     - at most 25%
+   * - static drop per rail
+     - 2%
+     - 2%
+   * - macro power for the drop (level 0, survivor, level 1)
+     - 1.2, 0.7, 0.4 mW
+     - 1.31, 0.77, 0.44 mW
+   * - outline, ports, pins and pin order
+     - W = 225 um
+     - as release 1.1
+   * - starting utilization
+     - 52 +- 0.5%
+     - 52 +- 0.5%, same outline
+   * - read to write, both levels
+     - 6 cycles
+     - 6 cycles
+   * - test and update rate per lane
+     - 1.0 and 0.5
+     - at least 0.99 and 0.495
+
+The port budgets keep their picoseconds because the neighbours'
+clock-to-output and wire do not shrink with our period. At 0.833 ns the
+primitive input therefore keeps 833 - 365 - 27 = 441 ps before the clock
+arrival, 76 ps less than at 1.1 GHz, and the mask output 351 ps.
+
+Sources and constraints
+-----------------------
+
+The grade's sources are release 1.0's RTL, bench and specification with
+ECO 1's patches (``eco/rtl.patch``, ``eco/bench.patch``,
+``eco/spec.patch``) and the grade's own timing patch
+(``grade/timing.patch``, applied where present), made by ``make grade-src``
+in ``build/hzc_1200/src``. The grade's design file is release 1.0's with the
+file lists, the core clock (0.833 ns) and the flow's SDC changed, so every
+bench run, seed and time-out stays. The bench is release 1.1's and is not
+changed for the grade.
+
+The mode SDCs in ``constraints/hzc_1200`` are release 1.0's with every use
+of the core period (the clock, the scan ports' 40% share and the bounds of
+the reset pin and the crossings) at 833 ps. ``scripts/grade_sdc.py`` writes
+them, and the build stops where the committed copies differ from its output.
+
+The stages are release 1.0's flow scripts run for the level ``hzc_1200``
+(``make LEVEL=hzc_1200 ...``), in ``build/hzc_1200``. The flow differs in
+one step: the grade repairs setup at the end of placement, with SLVT
+allowed, before the clock tree is built.
+
+Area budget
+-----------
+
+The outline is fixed, so the starting utilization must stay in the
+floorplan check's band of 52 +- 0.5% of the 28,678 um2 core. We measured
+the start at the first synthesis at 0.833 ns, before any RTL change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - netlist after scan insertion, with taps and macros
+     - cells
+     - area
+     - utilization
+   * - release 1.0 (run 117)
+     - 40,660
+     - 14,927.4 um2
+     - 52.05%
+   * - ``hzc_1200``, first synthesis (run 118)
+     - 40,018
+     - 14,871.3 um2
+     - 51.86%
+   * - top of the band
+     -
+     - 15,056.0 um2
+     - 52.5%
+
+The cell counts are synthesis's, before scan. The ABC script that synthesis
+uses maps for delay without reading the period, so synthesis at 0.833 ns
+gives the same netlist as ECO 1's synthesis at 0.909 ns (40,018 cells,
+5,369.9 um2). It is smaller than release 1.0's because the mapper took other
+structures once ECO 1's logic was in. The grade has 184.7 um2 of room for
+RTL changes. The trial below needed none, so the timing patch is empty and
+the start stays at 51.86%.
+
+Timing by stage
+---------------
+
+``scripts/stage_paths.tcl`` times a database at SS at 0.833 ns and
+``scripts/stage_table.py`` groups every endpoint within 200 ps of failing by
+pipeline stage (rules in ``grade/stages.txt``, cycles as in the Pipeline
+section of the plan of hzc). The table gives the worst slack in ps and the
+number of endpoints below zero. A placed database is timed with ideal
+clocks and wires estimated from placement; release 1.1's routed database
+with its extracted wires and propagated tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 12 12 26
+
+   * - stage
+     - release 1.1 routed, at 0.833 ns (run 117)
+     - release 1.0 placed, at 0.909 ns (run 117)
+     - ``hzc_1200`` placed, before repair (run 118)
+     - ``hzc_1200`` placed, after setup repair (run 118)
+     - lever
+   * - 1: level-1 data, coarse test, level-0 enables
+     - -38.8 (6)
+     - -65.4 (4)
+     - -154.1 (9)
+     - -13.9 (2)
+     - SRAM clock pins early (tree), sizing
+   * - 2: level-0 data into read registers, match vector
+     - +130.2
+     - above +200
+     - above +200
+     - above +200
+     - room to take logic
+   * - 3: forwarding select, tile tests, merge (recurrence)
+     - -54.9 (499)
+     - -43.4 (109)
+     - -111.5 (508)
+     - -4.9 (66)
+     - sizing, SLVT on the cone, skew
+   * - 4: level-1 reduction, first stage
+     - -52.2 (37)
+     - +83.3
+     - +0.6
+     - +0.6
+     - sizing
+   * - 5: level-1 reduction, second stage
+     - +5.1
+     - above +200
+     - +59.4
+     - +59.4
+     -
+   * - 0: walker issue
+     - -35.5 (21)
+     - +73.4
+     - -120.1 (20)
+     - +26.6
+     - buffering of the mode bits
+   * - mask unit and survivor banks
+     - -47.8 (6)
+     - +18.7
+     - -81.5 (11)
+     - +3.7
+     - sizing
+   * - sweep
+     - +9.4
+     - +75.8
+     - -47.5 (5)
+     - +37.5
+     -
+   * - mask output queue and interface
+     - -49.2 (175)
+     - +77.3
+     - +16.1
+     - +16.1
+     - sizing, output registers near the south pins
+   * - primitive input
+     - +85.2
+     - +137.1
+     - +48.3
+     - +87.1
+     -
+
+Stages 6 and 7 (the writes), the stage registers behind the merge and the
+register port keep more than 170 ps in every column. Release 1.1's routed
+figures come from a tree and a repair made for 0.909 ns, so they say which
+paths are long, not what a layout made for 0.833 ns gives. Release 1.0's
+placed database timed at 0.833 ns reads -119.4 ps on stage 3 and -141.4 ps
+on stage 1.
+
+Cycle 3
+~~~~~~~
+
+Stage 3 is a one-cycle recurrence. The stage-3 register feeds the next
+block's merge as the d = 1 forwarding source, so the merge cannot move into
+cycle 4: a same-block update one cycle behind would merge onto an unmerged
+value and write a wrong depth. Its worst placed path before repair runs
+from a slice's older-source select (83 ps clock to output, 144 ps of select
+buffers for 128 bits), through the 6:1 mux, the 16-bit comparisons, the
+pass decision and the merge mux into ``stage3_row`` (-111.5 ps).
+
+The physical levers nearly close it at placement. The setup repair at the
+end of placement resized 476 cells (411 of them to SLVT), added 271
+buffers, removed 243 and cloned 5 gates, and reached -4.9 ps with 403 SLVT
+cells in all (0.8% of cells), for no measurable area. The tree can also
+give the ``stage3_row`` flops up to the skew target in late arrival, since
+their fan-out in cycle 4 has room (+0.6 ps at placement before the tree,
+more after repair).
+
+Had the levers fallen short, the cheapest restructuring inside the cycle
+would have been a copy of the older-source select in each lane, loaded like
+the existing recent-source copies, which cuts the select's fan-out from
+128 to 32 bits for 60 more flops (about 21 um2). Merging with each
+forwarded source before selecting would cost the lane logic five times over
+and does not fit the area budget. Neither is needed, and either would be an
+architecture change for review.
+
+Cycle 1
+~~~~~~~
+
+The level-1 macro's read data runs through two magnitude comparisons to the
+enables of all four level-0 banks, across the inner corner. With ideal
+clocks it misses by 13.9 ps after repair. The designed tree aims the SRAM
+clock pins 20 ps ahead of the flops (``sram_lead`` in ``flow/clock.tcl``),
+as in release 1.0, which gives the read path that much back. The lead can
+grow within the 80 ps skew target if the routed path needs it. The architecture's fallback, a level-0
+read at edge 1 without condition at the cost of read power, stays unused.
+
+Loop latency
+~~~~~~~~~~~~
+
+No stage is added, so both levels still read, merge and write in 6 cycles,
+and the bench's workload run keeps the rates (1.0 and 0.5 tile per lane per
+cycle on the grade's sources, run 118).
