@@ -192,7 +192,7 @@ xcheck:
 	bash scripts/xcheck/run.sh
 
 check-derates: $(BUILD)/synth.v
-	for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	for sdc in $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc; do \
 	  HZC_SDC=$$sdc HZC_NETLIST=$(BUILD)/synth.v sta -no_splash -exit scripts/check_derates.tcl || exit 1; \
 	done
 	! HZC_SDC=tests/cases/derates_wrong.sdc HZC_NETLIST=$(BUILD)/synth.v sta -no_splash -exit scripts/check_derates.tcl > $(LOGS)/check_derates_bad.log
@@ -264,6 +264,10 @@ ci:
 	$(MAKE) grade-src
 	$(SIGNOFF_GRADE) --only lock,design,bench,coverage,mutants --out build/signoff/ci_grade
 	$(MAKE) grade-bench
+	$(MAKE) grade-place
+	$(GRADE_MAKE) early
+	$(GRADE_MAKE) check-floorplan
+	$(GRADE_MAKE) check-derates
 
 clean:
 	rm -rf $(BUILD)

@@ -79,7 +79,8 @@ Sources and constraints
 
 The grade's sources are release 1.0's RTL, bench and specification with
 ECO 1's patches (``eco/rtl.patch``, ``eco/bench.patch``,
-``eco/spec.patch``) and the grade's own timing patch
+``eco/spec.patch``), the grade's clock period in the interface document
+(``grade/spec.patch``) and the grade's own timing patch
 (``grade/timing.patch``, applied where present), made by ``make grade-src``
 in ``build/hzc_1200/src``. The grade's design file is release 1.0's with the
 file lists, the core clock (0.833 ns) and the flow's SDC changed, so every
@@ -153,42 +154,72 @@ with its extracted wires and propagated tree.
      - ``hzc_1200`` placed, before repair (run 118)
      - ``hzc_1200`` placed, after setup repair (run 118)
      - lever
+   * - 0: walker issue, coarse thresholds
+     - -35.5 (21)
+     - +73.4
+     - -120.1 (20)
+     - +26.6
+     - buffering of the mode bits
    * - 1: level-1 data, coarse test, level-0 enables
      - -38.8 (6)
      - -65.4 (4)
      - -154.1 (9)
      - -13.9 (2)
-     - SRAM clock pins early (tree), sizing
-   * - 2: level-0 data into read registers, match vector
+     - level-1 macro clock ahead of the banks, sizing
+   * - 2: level-0 data into read registers, match vector, lane controls
      - +130.2
      - above +200
      - above +200
      - above +200
      - room to take logic
-   * - 3: forwarding select, tile tests, merge (recurrence)
+   * - 3: forwarding select, tile tests, merge
      - -54.9 (499)
      - -43.4 (109)
      - -111.5 (508)
      - -4.9 (66)
-     - sizing, SLVT on the cone, skew
+     - sizing, SLVT on the cone, early cycle-2 launch
    * - 4: level-1 reduction, first stage
      - -52.2 (37)
      - +83.3
      - +0.6
      - +0.6
      - sizing
-   * - 5: level-1 reduction, second stage
+   * - 5: level-1 reduction, second stage, mask OR
      - +5.1
      - above +200
      - +59.4
      - +59.4
      -
-   * - 0: walker issue
-     - -35.5 (21)
-     - +73.4
-     - -120.1 (20)
-     - +26.6
-     - buffering of the mode bits
+   * - 0 and 6: level-1 address, enable, write data, valid bits
+     - +106.4
+     - above +200
+     - +76.7
+     - +76.7
+     -
+   * - 7: level-0 write, valid bits
+     - +42.4
+     - +187.1
+     - above +200
+     - above +200
+     -
+   * - 3 to 7: stage registers, write-hold register, stage clock-gate enables
+     - +179.5
+     - above +200
+     - above +200
+     - above +200
+     -
+   * - slot reservation and stage valid bits
+     - +177.5
+     - above +200
+     - above +200
+     - above +200
+     -
+   * - primitive input and input queue
+     - +85.2
+     - +137.1
+     - +48.3
+     - +87.1
+     -
    * - mask unit and survivor banks
      - -47.8 (6)
      - +18.7
@@ -207,57 +238,69 @@ with its extracted wires and propagated tree.
      - +16.1
      - +16.1
      - sizing, output registers near the south pins
-   * - primitive input
-     - +85.2
-     - +137.1
-     - +48.3
-     - +87.1
+   * - register port and crossing
+     - +46.3
+     - above +200
+     - above +200
+     - above +200
+     -
+   * - reset synchronizers and scan ports
+     - above +200
+     - above +200
+     - above +200
+     - above +200
      -
 
-Stages 6 and 7 (the writes), the stage registers behind the merge and the
-register port keep more than 170 ps in every column. Release 1.1's routed
-figures come from a tree and a repair made for 0.909 ns, so they say which
-paths are long, not what a layout made for 0.833 ns gives. Release 1.0's
-placed database timed at 0.833 ns reads -119.4 ps on stage 3 and -141.4 ps
-on stage 1.
+Release 1.1's routed figures come from a tree and a repair made for
+0.909 ns, so they say which paths are long, not what a layout made for
+0.833 ns gives. Release 1.0's placed database timed at 0.833 ns reads
+-119.4 ps on stage 3 and -141.4 ps on stage 1.
 
 Cycle 3
 ~~~~~~~
 
-Stage 3 is a one-cycle recurrence. The stage-3 register feeds the next
+Cycle 3 holds a one-cycle recurrence. The stage-3 register feeds the next
 block's merge as the d = 1 forwarding source, so the merge cannot move into
 cycle 4: a same-block update one cycle behind would merge onto an unmerged
-value and write a wrong depth. Its worst placed path before repair runs
-from a slice's older-source select (83 ps clock to output, 144 ps of select
-buffers for 128 bits), through the 6:1 mux, the 16-bit comparisons, the
-pass decision and the merge mux into ``stage3_row`` (-111.5 ps).
+value and write a wrong depth. The recurrence itself (``stage3_row``
+through the recent-source mux and the lane back to ``stage3_row``) keeps
+about 74 ps at placement, though. The worst paths start at the
+older-source select, a register loaded in cycle 2, and run through the
+select buffers (144 ps for 128 bits before repair), the 6:1 mux, the
+16-bit comparisons, the pass decision and the merge mux into
+``stage3_row`` and ``pass_bits``.
 
 The physical levers nearly close it at placement. The setup repair at the
 end of placement resized 476 cells (411 of them to SLVT), added 271
 buffers, removed 243 and cloned 5 gates, and reached -4.9 ps with 403 SLVT
-cells in all (0.8% of cells), for no measurable area. The tree can also
-give the ``stage3_row`` flops up to the skew target in late arrival, since
-their fan-out in cycle 4 has room (+0.6 ps at placement before the tree,
-more after repair).
+cells in all (0.8% of cells), for no measurable area. The clock tree can
+launch the cycle-2 registers early, since cycle 2 keeps more than 190 ps.
+Capturing ``stage3_row`` late does not help, because stage 4 reads it with
+only +0.6 ps to spare.
 
-Had the levers fallen short, the cheapest restructuring inside the cycle
-would have been a copy of the older-source select in each lane, loaded like
-the existing recent-source copies, which cuts the select's fan-out from
-128 to 32 bits for 60 more flops (about 21 um2). Merging with each
-forwarded source before selecting would cost the lane logic five times over
-and does not fit the area budget. Neither is needed, and either would be an
-architecture change for review.
+Had the levers fallen short, the cycle-2 registers would have been the
+place for a restructuring. The five older sources are one stage earlier in
+cycle 2, so the 5:1 older-source select can be made there and loaded into
+the read register at edge 2, with no flops added. A copy of the select in
+each lane, loaded like the recent-source copies, would instead cut the
+select's fan-out from 128 to 32 bits for 60 more flops (about 21 um2).
+Merging with each forwarded source before selecting would repeat the lane
+logic five times and does not fit the area budget. None of them is needed,
+and each would be an architecture change for review.
 
 Cycle 1
 ~~~~~~~
 
 The level-1 macro's read data runs through two magnitude comparisons to the
 enables of all four level-0 banks, across the inner corner. With ideal
-clocks it misses by 13.9 ps after repair. The designed tree aims the SRAM
-clock pins 20 ps ahead of the flops (``sram_lead`` in ``flow/clock.tcl``),
-as in release 1.0, which gives the read path that much back. The lead can
-grow within the 80 ps skew target if the routed path needs it. The architecture's fallback, a level-0
-read at edge 1 without condition at the cost of read power, stays unused.
+clocks it misses by 13.9 ps after repair. This path starts and ends on SRAM
+clock pins, so the tree's common lead of the SRAM clocks (``sram_lead`` in
+``flow/clock.tcl``, 20 ps ahead of the flops) gives it nothing. The lever is
+a larger lead for the level-1 macro alone, within the 80 ps skew target.
+The level-1 macro's inputs come from cycle-0 and cycle-6 registers with
+more than 70 ps to spare, and an earlier clock at the macro only adds to
+their hold margin. The architecture's fallback, a level-0 read at edge 1
+without condition at the cost of read power, stays unused.
 
 Loop latency
 ~~~~~~~~~~~~

@@ -323,6 +323,9 @@ foreach iterm $srams {
   set tap_y [expr {min($y, $sram_top)}]
   lassign [nearest_spot $x $tap_y] rib
   set name clock_sram_tap_[llength $taps]
+  if {[[$iterm getInst] getName] eq "u_sram_l1.u_ram"} {
+    set level1_tap $name
+  }
   set tap_net [add_buffer $name BUFx4 $x $tap_y [rib_of $rib $tap_y] {}]
   add_buffer clock_sram_drive_[llength $taps] BUFx24 $x $y $tap_net [list $iterm]
   lappend taps $name
@@ -420,6 +423,9 @@ for {set round 0} {$round < 4} {incr round} {
   set added 0
   foreach tap $taps {
     set target [expr {[string match *sram* $tap] ? $latest - $sram_lead : $latest}]
+    if {$tap eq $level1_tap} {
+      set target [expr {$target - $level1_lead}]
+    }
     set count [expr {int(($target - $latency($tap)) / $balance_step + 0.5)}]
     set inst [$block findInst $tap]
     lassign [$inst getLocation] x y

@@ -133,6 +133,10 @@ set tree_root_buffer BUFx16f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_cluster_size 20
 set tree_cluster_diameter 30
+# The level-1 macro's read path ends on the level-0 banks' clock pins, so
+# only a lead over the banks helps it. The speed grade gives the level-1
+# clock 20 ps more than the other SRAMs.
+set level1_lead [expr {$level eq "hzc" ? 0.0 : 20.0}]
 set repair_dont_use $synth_dont_use
 set hold_margin_ps 10
 set repair_utilization 75

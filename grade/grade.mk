@@ -8,7 +8,7 @@
 
 GRADE := build/hzc_1200
 GRADE_SRC := $(GRADE)/src
-GRADE_PATCHES := $(ECO1_PATCHES) $(wildcard grade/timing.patch)
+GRADE_PATCHES := $(ECO1_PATCHES) grade/spec.patch $(wildcard grade/timing.patch)
 GRADE_MAKE := $(MAKE) LEVEL=hzc_1200
 SIGNOFF_GRADE := signoff run -j $(THREADS) signoff/hzc_1200.toml
 
@@ -136,7 +136,9 @@ grade-sdc-checks:
 # the white-box bench on the grade's sources, and the grade's own scripts
 grade-bench: grade-src
 	WHITEBOX_SOURCES=$(GRADE_SRC) WHITEBOX_OUT=$(GRADE)/whitebox bash tests/whitebox/run.sh | tee $(GRADE)/logs/whitebox.log
+	XCHECK_DESIGN=$(GRADE_SRC)/design.json XCHECK_OUT=$(GRADE)/xcheck bash scripts/xcheck/run.sh | tail -3
 	bash tests/check_grade.sh | tee $(GRADE)/logs/check_grade.log
+	$(GRADE_MAKE) check-derates
 
 # Release 2.0 from a clean checkout: release 1.0 to its pins, which frozen
 # reads, then the grade to its views, its sign-off and every own check on

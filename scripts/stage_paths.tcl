@@ -2,8 +2,9 @@
 # table of a speed grade (scripts/stage_table.py groups them by stage).
 #   STAGE_DB=build/hzc_1200/3_place.odb [STAGE_SPEF=...] [STAGE_SDC=...] \
 #   STAGE_OUT=paths.txt openroad -no_init -no_splash -exit scripts/stage_paths.tcl
-# Without STAGE_SPEF the wires are estimated from placement (or from the
-# global route, where the database has one). STAGE_SDC defaults to the
+# Without STAGE_SPEF the wires are estimated from placement, and the clocks
+# are ideal unless STAGE_TREE=1 (a database with its clock tree). STAGE_SDC
+# defaults to the
 # level's functional SDC. Each line of the output is: slack in ps,
 # endpoint pin, startpoint pin; endpoints with more than 200 ps of slack
 # are left out.
@@ -19,6 +20,9 @@ if {[info exists ::env(STAGE_SPEF)]} {
   set ::clock_tree_built 1
 } else {
   estimate_parasitics -placement
+  if {[info exists ::env(STAGE_TREE)] && $::env(STAGE_TREE)} {
+    set ::clock_tree_built 1
+  }
 }
 source $tech_flow
 read_sdc [expr {[info exists ::env(STAGE_SDC)] ? $::env(STAGE_SDC) : "$sdc_dir/func.sdc"}]

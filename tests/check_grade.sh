@@ -48,4 +48,9 @@ status=0
 python3 "$root/scripts/stage_table.py" "$root/grade/stages.txt" "$work/good.txt" | grep -q '^3 | .* | -3.0 | 1 |' || status=1
 verdict "$status" 0 "stage_table.py places a stage-3 endpoint"
 
+printf '%s\n' '-5.0 u_slice0.lane_zmin[3]$_DFF_P_/D u_walker.zmin_reg[3]$_DFF_P_/QN' > "$work/lane.txt"
+status=0
+python3 "$root/scripts/stage_table.py" "$root/grade/stages.txt" "$work/lane.txt" | grep -q '^2 | .* | -5.0 | 1 |' || status=1
+verdict "$status" 0 "stage_table.py places a lane control in cycle 2"
+
 [ "$failed" -eq 0 ] && echo "check_grade: all passed" || { echo "check_grade: FAILED"; exit 1; }

@@ -25,7 +25,9 @@ module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
 endmodule
 MODEL
 
-files=$(cd "$root" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# XCHECK_DESIGN names another design file, such as the speed grade's.
+design=${XCHECK_DESIGN:-design.json}
+files=$(cd "$root" && python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 (cd "$root" && iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb scripts/xcheck/xcheck_tb.v $files "$out"/fakeram*.v "$out/icg.v")
 vvp -n "$out/xcheck.vvp" | tee "$out/xcheck.log"
 # Icarus prints its own line after the bench's verdict
