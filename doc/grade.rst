@@ -130,8 +130,9 @@ uses maps for delay without reading the period, so synthesis at 0.833 ns
 gives the same netlist as ECO 1's synthesis at 0.909 ns (40,018 cells,
 5,369.9 um2). It is smaller than release 1.0's because the mapper took other
 structures once ECO 1's logic was in. The grade has 184.7 um2 of room for
-RTL changes. The trial below needed none, so the timing patch is empty and
-the start stays at 51.86%.
+RTL changes. The trial below needed none. The first full pass then asked
+for one timing hunk (Cycle 1 below), which changes the source of four
+enables and adds no cells.
 
 Timing by stage
 ---------------
@@ -165,7 +166,7 @@ with its extracted wires and propagated tree.
      - -65.4 (4)
      - -154.1 (9)
      - -13.9 (2)
-     - level-1 macro clock ahead of the banks, sizing
+     - bank enables from a register (timing hunk)
    * - 2: level-0 data into read registers, match vector, lane controls
      - +130.2
      - above +200
@@ -291,16 +292,28 @@ and each would be an architecture change for review.
 Cycle 1
 ~~~~~~~
 
-The level-1 macro's read data runs through two magnitude comparisons to the
-enables of all four level-0 banks, across the inner corner. With ideal
-clocks it misses by 13.9 ps after repair. This path starts and ends on SRAM
-clock pins, so the tree's common lead of the SRAM clocks (``sram_lead`` in
-``flow/clock.tcl``, 20 ps ahead of the flops) gives it nothing. The lever is
-a larger lead for the level-1 macro alone, within the 80 ps skew target.
-The level-1 macro's inputs come from cycle-0 and cycle-6 registers with
-more than 70 ps to spare, and an earlier clock at the macro only adds to
-their hold margin. The architecture's fallback, a level-0 read at edge 1
-without condition at the cost of read power, stays unused.
+The level-1 macro's read data runs through two 17-bit magnitude
+comparisons to the enables of all four level-0 banks, across the inner
+corner. With ideal clocks it misses by 13.9 ps after repair. This path
+starts and ends on SRAM clock pins, so the tree's common lead of the SRAM
+clocks (``sram_lead`` in ``flow/clock.tcl``, 20 ps ahead of the flops) gives
+it nothing. Mapping leaves the comparisons as a ripple of majority gates
+(about 230 ps at SS), since the mapper sees no late arrival on the macro's
+outputs.
+
+The first full pass (run 119) routed it at -27.3 ps into
+``u_sram_l0.u_bank1/ce_in``, and the timing ECO made it -35.9 ps: it is the
+only path left in cycle 1. A lead of 20 ps for the level-1 macro alone
+gained 16 ps at the tree but took the skew at the tree from 66.7 to
+76.1 ps, too close to the 80 ps target to keep. So the grade takes the
+architecture's fallback. The banks read every block that asks for level 0,
+and the coarse result cancels only the load of the read register, the
+merge and the writes (``grade/timing.patch``). The enables then come from
+the ``read_pending`` register, and cycle 1 keeps only paths from the
+level-1 macro to flops. Function is unchanged, the hunk adds no cells, and
+a coarse-culled block costs one level-0 read. A read slot is reserved at
+issue, before the coarse result is known, so the extra read never meets a
+write.
 
 Loop latency
 ~~~~~~~~~~~~

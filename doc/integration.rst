@@ -151,6 +151,14 @@ kept on ``clk_core``, so a core reset alone sets it back to 1,024 and the
 driver writes it again. A write of it is the one request that waits for a
 core reset to end.
 
+A read of ``SURVIVOR_LIMIT`` does not wait. While the core logic is in
+reset, or when the read meets the start of a core reset, it is
+acknowledged with 0 or with the value from before the reset, never with
+the 1,024 that the reset loads, as for every core register. A driver that
+checks the limit after a core reset reads it once the reset has ended
+(``prim_ready`` high again is a safe sign), and then reads 1,024. Release
+2.0 keeps this behaviour.
+
 Scan
 ----
 

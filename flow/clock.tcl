@@ -323,9 +323,6 @@ foreach iterm $srams {
   set tap_y [expr {min($y, $sram_top)}]
   lassign [nearest_spot $x $tap_y] rib
   set name clock_sram_tap_[llength $taps]
-  if {[[$iterm getInst] getName] eq "u_sram_l1.u_ram"} {
-    set level1_tap $name
-  }
   set tap_net [add_buffer $name BUFx4 $x $tap_y [rib_of $rib $tap_y] {}]
   add_buffer clock_sram_drive_[llength $taps] BUFx24 $x $y $tap_net [list $iterm]
   lappend taps $name
@@ -423,9 +420,6 @@ for {set round 0} {$round < 4} {incr round} {
   set added 0
   foreach tap $taps {
     set target [expr {[string match *sram* $tap] ? $latest - $sram_lead : $latest}]
-    if {$tap eq $level1_tap} {
-      set target [expr {$target - $level1_lead}]
-    }
     set count [expr {int(($target - $latency($tap)) / $balance_step + 0.5)}]
     set inst [$block findInst $tap]
     lassign [$inst getLocation] x y
@@ -453,6 +447,38 @@ foreach tap $taps {
 close $file
 foreach name [concat $trunk $taps $fixed] {
   [$block findInst $name] setPlacementStatus FIRM
+}
+
+# late clocks
+# Flops named in late_clock_flops get a chain of delay buffers between
+# their leaf buffer and their clock pins, one chain per leaf net.
+set late_buffers 0
+foreach {patterns count} $late_clock_flops {
+  set groups {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set pin [$inst findITerm CLK]
+        dict lappend groups [[$pin getNet] getName] [list $pin {*}[center_of $inst]]
+        break
+      }
+    }
+  }
+  dict for {net sinks} $groups {
+    lassign [centroid $sinks] x y
+    set input [$block findNet $net]
+    set loads [lmap sink $sinks {lindex $sink 0}]
+    for {set i 0} {$i < $count} {incr i} {
+      set input [add_buffer clock_late_$late_buffers BUFx2 $x $y $input $loads]
+      incr late_buffers
+    }
+  }
+}
+if {$late_buffers > 0} {
+  puts "late clocks: $late_buffers delay buffers"
+  detailed_placement
+  estimate_parasitics -placement
 }
 write_db $build_dir/4_1_tree.odb
 
