@@ -448,38 +448,6 @@ close $file
 foreach name [concat $trunk $taps $fixed] {
   [$block findInst $name] setPlacementStatus FIRM
 }
-
-# late clocks
-# Flops named in late_clock_flops get a chain of delay buffers between
-# their leaf buffer and their clock pins, one chain per leaf net.
-set late_buffers 0
-foreach {patterns count} $late_clock_flops {
-  set groups {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set pin [$inst findITerm CLK]
-        dict lappend groups [[$pin getNet] getName] [list $pin {*}[center_of $inst]]
-        break
-      }
-    }
-  }
-  dict for {net sinks} $groups {
-    lassign [centroid $sinks] x y
-    set input [$block findNet $net]
-    set loads [lmap sink $sinks {lindex $sink 0}]
-    for {set i 0} {$i < $count} {incr i} {
-      set input [add_buffer clock_late_$late_buffers BUFx2 $x $y $input $loads]
-      incr late_buffers
-    }
-  }
-}
-if {$late_buffers > 0} {
-  puts "late clocks: $late_buffers delay buffers"
-  detailed_placement
-  estimate_parasitics -placement
-}
 write_db $build_dir/4_1_tree.odb
 
 # post-tree repair

@@ -133,12 +133,6 @@ set tree_root_buffer BUFx16f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_cluster_size 20
 set tree_cluster_diameter 30
-# The mask output registers take mask_ready through the output queue
-# within the port's 455 ps budget, which at 833 ps ends 10 to 40 ps short
-# once on-chip variation is counted on the reference register. Their own
-# outputs keep over 150 ps, so the speed grade clocks them two buffers
-# late.
-set late_clock_flops [expr {$level eq "hzc" ? {} : {{mask_bits* mask_tag*} 2}}]
 set repair_dont_use $synth_dont_use
 set hold_margin_ps 10
 set repair_utilization 75
