@@ -16,6 +16,23 @@ hzc,setup_slack_ns,0.021097
 hzc,synth_cells,40651
 hzc,timed_endpoints,42456
 hzc,wire_length_um,321053
+hzc_1200,bench_draws_held_peak,16
+hzc_1200,bench_s2_pair_cycles,3
+hzc_1200,bench_test_rate,1
+hzc_1200,bench_update_rate,0.5
+hzc_1200,cell_area_um2,7569.19
+hzc_1200,core_area_um2,36280.5
+hzc_1200,die_area_um2,37968.8
+hzc_1200,excepted_endpoints,328
+hzc_1200,exceptions,21
+hzc_1200,hold_slack_ns,0.009802
+hzc_1200,max_delays_ns,4.833
+hzc_1200,period_ns,0.833
+hzc_1200,power_mw,60.4799
+hzc_1200,setup_slack_ns,0.003556
+hzc_1200,synth_cells,40616
+hzc_1200,timed_endpoints,42681
+hzc_1200,wire_length_um,321681
 hzc_eco1,bench_draws_held_peak,16
 hzc_eco1,bench_s2_pair_cycles,3
 hzc_eco1,bench_test_rate,1
