@@ -120,6 +120,10 @@ the start at the first synthesis at 0.833 ns, before any RTL change:
      - 40,018
      - 14,871.3 um2
      - 51.86%
+   * - ``hzc_1200`` with the timing hunk (runs 121 and 124)
+     - 40,625
+     - 14,929.9 um2
+     - 52.06%
    * - top of the band
      -
      - 15,056.0 um2
@@ -132,7 +136,9 @@ gives the same netlist as ECO 1's synthesis at 0.909 ns (40,018 cells,
 structures once ECO 1's logic was in. The grade has 184.7 um2 of room for
 RTL changes. The trial below needed none. The first full pass then asked
 for one timing hunk (Cycle 1 below), which changes the source of four
-enables and adds no cells.
+enables and adds no logic of its own. The mapper nevertheless took other
+structures elsewhere, and the netlist grew by 607 cells and 58.6 um2,
+which leaves 126.1 um2 below the band's top.
 
 Timing by stage
 ---------------
@@ -321,3 +327,90 @@ Loop latency
 No stage is added, so both levels still read, merge and write in 6 cycles,
 and the bench's workload run keeps the rates (1.0 and 0.5 tile per lane per
 cycle on the grade's sources, run 118).
+
+Closure
+-------
+
+With the bank-enable hunk the grade routed with every stage positive (run
+121), and the configuration rebuilt at eight threads gave the same
+database (run 123). The timing ECO then took setup from +2.1 to +3.6 ps and
+hold from +2.8 to +9.8 ps. The per-stage table of the routed database
+(extracted, propagated tree, SS):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - run 119, first pass
+     - run 121, routed
+     - worst path in run 121
+   * - 1: level-1 data, coarse test, level-0 enables
+     - -27.3 (4)
+     - +29.5
+     - level-1 data into a slice's ``read_load``
+   * - 3: forwarding select, tile tests, merge
+     - -1.2 (1)
+     - +2.1
+     - ``u_slice1.older_select`` into ``stage3_row``
+   * - 4: level-1 reduction, first stage
+     - +10.0
+     - +15.1
+     -
+   * - mask unit and survivor banks
+     - +43.8
+     - +11.7
+     - walker mode bit into a survivor bank's enable
+   * - mask output queue and interface
+     - -9.9 (31)
+     - +19.0
+     - ``mask_ready`` into ``mask_bits``
+
+The release run (run 124, ``make release-2.0`` at eight threads from a
+clean checkout) gave the same database. Sign-off said SIGNOFF PASS with
+every check in both modes at every corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - slack (ps)
+     - release 1.1, func
+     - ``hzc_1200``, func
+     - release 1.1, shift
+     - ``hzc_1200``, shift
+   * - setup at SS with aging
+     - +21.1
+     - +3.6
+     - +312.8
+     - +369.1
+   * - setup at TT
+     - +125.5
+     - +102.5
+     - +489.4
+     - +506.4
+   * - setup at FF
+     - +177.2
+     - +143.8
+     - +588.9
+     - +584.5
+   * - hold at SS
+     - +23.3
+     - +23.3
+     - +23.3
+     - +23.3
+   * - hold at TT
+     - +14.4
+     - +14.2
+     - +14.4
+     - +14.2
+   * - hold at FF
+     - +10.0
+     - +9.8
+     - +10.0
+     - +9.8
+
+The grade costs 6.9% SLVT cells against release 1.1's 3.2%, and 60.5 mW of
+workload power at TT against 56.0 mW, with 1.31 mW of leakage against
+1.28 mW.
+

@@ -293,3 +293,74 @@ three changes:
   ``signoff/hzc_eco1.toml``). ``reg_wdata[10:2]``, unread in release 1.0,
   now load the register port's write-data register for ``SURVIVOR_LIMIT``;
   ``reg_wdata[31:11]`` stay unread.
+
+Views of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is the speed grade ``hzc_1200``, for a raster engine whose
+``clk_core`` runs at 0.833 ns. Its hand-off (``make grade-views``, into
+``build/hzc_1200/handoff``; the committed copies are in
+``views/release_2.0``) has the same files as release 1.1's, made from the
+grade's database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - contents
+   * - ``hzc.gds``, ``hzc.v``, ``hzc.spef``
+     - the layout, the routed netlist and its extracted parasitics
+   * - ``hzc.lef``
+     - the abstract: the L with a free notch, pins as release 1.1's
+   * - ``hzc_slow.lib``, ``hzc_typical.lib``, ``hzc_fast.lib``
+     - functional models at SS with the aging derate, TT and FF
+   * - ``hzc_shift_slow.lib``, ``hzc_shift_fast.lib``
+     - shift-mode models at SS with aging and at FF
+   * - ``func_slow.sdc`` to ``shift_fast.sdc``
+     - the mode SDCs at 833 ps with the port budgets as numbers, one for
+       each mode and corner
+   * - ``tech.sdc``, ``tech_setup.tcl``
+     - derates and transition limits, and the script that derives them
+
+Every model gives the L's footprint, 30,375 um2, as its area. The models,
+the SDCs and the abstract are checked as release 1.1's are (``make
+grade-checks``).
+
+The notch, the pins, their order and the outline are release 1.1's, so
+the grade drops into the same place of the floorplan. The inputs and
+outputs keep their budgets in picoseconds, so the neighbours see the same
+interface timing at the faster clock: 365 ps on the primitive input and
+``prim_ready``, 455 ps on the mask output and ``mask_ready``, 1.6 ns on the
+register port, each from the mean register clock arrival.
+
+The scan chains differ from release 1.1's, because the grade is placed and
+stitched anew. The test program takes each chain's length and inversion
+from the grade's chain table (``build/hzc_1200/reports/scan_chains.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - chain
+     - clock
+     - flops
+     - shifted data
+   * - 0 to 5
+     - ``clk_core``
+     - 1,147 each
+     - inverted
+   * - 6
+     - ``clk_core``
+     - 1,145
+     - inverted
+   * - 7
+     - ``clk_reg``
+     - 78
+     - not inverted
+
+The workload power at 0.833 ns and TT is 60.5 mW, against 56.0 mW for
+release 1.1 at 0.909 ns: 39.0 mW of it is the macros' estimate (35.8 mW in
+release 1.1), 7.8 mW the clock tree and 1.31 mW leakage (1.28 mW). The
+grade has 6.9% SLVT cells, against 3.2%. The static drop, with the macro
+power scaled by 1.2 / 1.1, is 1.23% on VDD and 1.27% on VSS (run 124).

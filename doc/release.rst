@@ -1,6 +1,45 @@
 Release notes of hzc
 ====================
 
+Release 2.0
+-----------
+
+Release 2.0 is the speed grade ``hzc_1200``: release 1.1's function as a
+new layout closed at 1.2 GHz (``clk_core`` 0.833 ns at SS 0.63 V 100 C with
+the aging derate), for the same notch of the raster engine. The outline,
+the ports, the pins and their order are release 1.1's, and sign-off holds
+them to release 1.0's database after pin placement. The grade keeps the
+automotive targets: hold without aging credit, 80 ps data and 50 ps clock
+transitions, the M5/M6 clock trunks and at most 25% SLVT cells. The port
+budgets keep their picoseconds (365, 455 and 1,600 ps).
+
+Function is release 1.1's, and the bench is release 1.1's, unchanged. The
+RTL is release 1.0's with ECO 1's patch and one timing hunk
+(``grade/timing.patch``): the level-0 banks read every block that asks for
+level 0, and the coarse result cancels only the load of the read register,
+the merge and the writes, so that their enables come from a register. A
+coarse-culled block therefore costs one level-0 read. The flow is release
+1.0's, with one step added for the grade: a setup repair with SLVT allowed
+at the end of placement. The grade's plan, its per-stage slack table and
+the review of the plan are in Speed grade hzc_1200 and Design review of
+hzc, Speed grade reviews.
+
+Release 2.0 is signed off. Run 124 is one ``make release-2.0
+RECORD=--record`` at eight threads from a clean checkout of commit
+b4ec6b4: it built release 1.0 to its pins for ``frozen``, then the grade
+to GDS and its views, and ``signoff run signoff/hzc_1200.toml`` said
+SIGNOFF PASS (30 checks passed, lock compared) with every own check on the
+grade's database passed. Setup is +3.6 ps at SS with aging and hold +9.8 ps
+at FF. The record of ``hzc_1200`` is in ``runs/signoff.csv`` (commit
+4c489c8), and ``signoff run signoff/hzc_1200.toml --release`` (``make
+release-grade``) then passed on the same build with the record compared
+and nothing open (31 checks passed).
+
+Release 1.0 and release 1.1 build and sign off as before (``make signoff``,
+``make release-1.1``); the scripts that they share with the grade take the
+grade's settings only for the level ``hzc_1200``.
+
+
 Release 1.1
 -----------
 

@@ -1,5 +1,5 @@
 110 scan_en in every slew repair, from a clean checkout
-======================================================
+=======================================================
 
 Two clean checkouts ran ``make signoff RECORD=--record`` at eight threads
 side by side: a810ba7, whose ECO estimates the nets that it creates from

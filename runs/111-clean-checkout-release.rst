@@ -1,5 +1,5 @@
 111 Clean checkout of 16863d7: sign-off and a release run
-========================================================
+=========================================================
 
 One ``make signoff RECORD=--record`` at eight threads from a clean
 checkout of commit 16863d7, the flow of 3ba8678 with the views that it

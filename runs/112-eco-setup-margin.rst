@@ -1,5 +1,5 @@
 112 ECO setup margin of 20 ps: release 1.0
-=========================================
+==========================================
 
 Run 111 signed off at +7.9 ps of setup at SS. Its worst paths run from
 ``u_slice3.older_select[0]``, the forwarding select of slice 3, to the

@@ -1,5 +1,5 @@
 115 ECO 1: the stage with the at_limit flag
-==========================================
+===========================================
 
 ``make eco1-views`` at eight threads on run 112's database, with the RTL
 of ECO 1 of hzc and the patch of run 113, attempt i (the patch step was

@@ -1,5 +1,5 @@
 117 Release 1.1: one clean run of make release-1.1
-=================================================
+==================================================
 
 ``make release-1.1 RECORD=--record`` at eight threads (``THREADS=8``, the
 Makefile's pinned count) from a clean checkout of commit 7877290, with an

@@ -1,5 +1,5 @@
 122 Speed grade hzc_1200: late clocks on the mask registers, not kept
-====================================================================
+=====================================================================
 
 Run 119 left the mask interface (``mask_ready`` into ``mask_bits`` and
 ``mask_tag``) 9.9 ps short after routing. The 88 mask output registers

@@ -18,7 +18,11 @@ Runs 105 to 111 are judged like run 101, with sign-off's cell area; run
 110 gives the fill stage's extracted figures before its ECO stopped. Runs
 114 and 115 give the ECO stage's own figures after extraction, at SS for
 setup and either corner for hold. Runs 116 and 117 give sign-off's figures of the
-ECO's build, with sign-off's cell area.
+ECO's build, with sign-off's cell area. Runs 118 to 124 are the speed grade
+``hzc_1200`` at 0.833 ns: run 118 is judged at placement with ideal clocks,
+runs 119, 121 and 123 by the ECO stage's own figures after extraction, run
+120 after its tree on placement parasitics, run 122 after its fill, and
+run 124 by sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +255,78 @@ ECO's build, with sign-off's cell area.
    * - 117 release 1.1, clean run
      - ECO 1 patch on 7877290
      - ``make release-1.1`` from a clean checkout: release 1.0 and ECO 1 signed off
+     - +21.1
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 7,610
+   * - 118 grade trial at 833 ps
+     - ECO 1 patch
+     - placement with the grade's setup repair; bench, coverage and mutants
+     - -13.9
+     - -0.03
+     - -14.6
+     - none
+     - not routed
+     - 15,609
+   * - 119 grade first full pass
+     - ECO 1 patch
+     - ECO stage and GDS (``make LEVEL=hzc_1200 gds``)
+     - -38.5
+     - -0.65
+     - +9.4
+     - 0
+     - 0
+     - not reported
+   * - 120 grade level-1 clock lead
+     - ECO 1 patch
+     - tree, stopped (lead not kept)
+     - -24.9
+     - not reported
+     - +8.5
+     - none
+     - not routed
+     - not reported
+   * - 121 grade bank-enable hunk
+     - ECO 1 and grade timing patch
+     - ECO stage, GDS, sign-off but views and record (six threads)
+     - +3.6
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - 7,569
+   * - 122 grade late mask clocks
+     - ECO 1 and grade timing patch
+     - fill and extraction, stopped (not kept)
+     - -1.3
+     - -0.001
+     - +3.0
+     - 0
+     - 0
+     - not reported
+   * - 123 grade at eight threads
+     - ECO 1 and grade timing patch
+     - ECO stage, GDS and views (``make grade-views``)
+     - +3.6
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - not reported
+   * - 124 release 2.0, clean run
+     - ECO 1 and grade timing patch on b4ec6b4
+     - ``make release-2.0`` from a clean checkout: ``hzc_1200`` signed off
+     - +3.6
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - 7,569
+   * - 125 releases 1.0 and 1.1 again
+     - b4ec6b4
+     - ``make release-1.1`` from a clean checkout: both levels signed off, databases equal to run 117's
      - +21.1
      - 0.0
      - +10.0

@@ -6,21 +6,34 @@ min/max depth pyramid of a 512x512-pixel bin, updates the pyramid from
 depth-writing primitives, and returns a 64-region visibility mask for every
 primitive, which the replay pass uses to skip occluded work. It is built in
 Verilog for ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as one flat, L-shaped hard
-block of W = 225 um with nine SRAM macros and 16 tile lanes.
+block of W = 225 um with nine SRAM macros and 16 tile lanes, and as the
+speed grade `hzc_1200` of the same function and outline at 1.2 GHz.
 
-![routed hzc with its signal wires and M9 straps, level-0 banks along the north edge](runs/hzc_route.png)
+![release 2.0, the speed grade hzc_1200, routed with its signal wires and M9 straps, level-0 banks along the north edge](runs/hzc_1200_route.png)
 
-**Status: release 1.1 signed off; release 1.0 still rebuilds and signs
-off unchanged.** Run 117 is one `make release-1.1 RECORD=--record` at
-eight threads from a clean checkout of commit 7877290: it rebuilt release
-1.0, whose sign-off said SIGNOFF PASS with every own check passed, then
-applied ECO 1 to its routed database, and sign-off of `hzc_eco1` said
-SIGNOFF PASS with every own check on the ECO's database passed. Its
-record is in `runs/signoff.csv` (commit 436044e), with release 1.0's rows
-unchanged, and `signoff run signoff/hzc_eco1.toml --release` (`make
-release-eco1`) and `signoff run signoff/hzc.toml --release` (`make
-release`) then passed on the same build. Every figure below is from
-run 117, and release 1.0's are those of run 112, which run 117 repeated.
+**Status: release 2.0, the speed grade `hzc_1200` at 1.2 GHz, signed
+off.** Run 124 is one `make release-2.0 RECORD=--record` at eight threads
+from a clean checkout of commit b4ec6b4: it built release 1.0 to its pins
+for `frozen`, then the grade to GDS and its views, and sign-off of
+`hzc_1200` said SIGNOFF PASS (30 checks passed, lock compared) with every
+own check on the grade's database passed. Its record is in
+`runs/signoff.csv` (commit 4c489c8), and `signoff run
+signoff/hzc_1200.toml --release` (`make release-grade`) then passed on the
+same build with nothing open. Every release 2.0 figure below is from run
+124.
+
+**Release 1.1, signed off.** Run 117 is one `make release-1.1
+RECORD=--record` at eight threads from a clean checkout of commit 7877290:
+release 1.0 rebuilt and said SIGNOFF PASS with every own check passed,
+then ECO 1 on its routed database said SIGNOFF PASS for `hzc_eco1` with
+every own check passed. The record is in `runs/signoff.csv` (commit
+436044e), and both `--release` runs passed on that build. Run 125 is
+`make release-1.1` again, at eight threads from a clean checkout of
+b4ec6b4, with the grade's changes to the shared scripts: both levels said
+SIGNOFF PASS with their records compared, every own check passed, and
+both routed databases are byte for byte those of run 117.
+`make release` and `make release-eco1` (`--release`) passed on that build
+as well.
 
 **Release 1.0, signed off.** Run 112 is one `make signoff` at eight
 threads from a clean checkout of commit 3b284bf: sign-off said SIGNOFF
@@ -29,6 +42,104 @@ own check passed in the same invocation. Its figures are the record in
 `runs/signoff.csv` (commit f46cd59), and `signoff run signoff/hzc.toml
 --release` then passed on the same build with nothing open (`make
 release`).
+
+## Release 2.0
+
+Release 2.0 is the speed grade `hzc_1200`: release 1.1's function as a new
+layout closed at `clk_core` 0.833 ns at SS with the aging derate, in the
+same notch and with the same pins (Speed grade hzc_1200). Every other
+target of the automotive grade stays: hold without aging credit, 80 ps
+data and 50 ps clock transitions, M5/M6 clock trunks, at most 25% SLVT
+cells, 2% static drop with the macro power scaled by 1.2 / 1.1, and the
+port budgets in picoseconds (365, 455 and 1,600 ps).
+
+* Sources: release 1.0's RTL with ECO 1's patches, the grade's clock in
+  its interface copy (`grade/spec.patch`) and one timing hunk
+  (`grade/timing.patch`): the level-0 banks read every block that asks for
+  level 0, so their enables come from a register and not through the
+  level-1 data and the coarse test (run 119 had that path at -27.3 ps).
+  The hunk adds no cells; a coarse-culled block costs one level-0 read.
+* Flow: release 1.0's scripts run for the level (`make LEVEL=hzc_1200`),
+  with one added step, a setup repair with SLVT allowed at the end of
+  placement (run 118: placed timing from -154.1 to -13.9 ps). The mode
+  SDCs in `constraints/hzc_1200` are release 1.0's at 833 ps, written by
+  `scripts/grade_sdc.py`.
+* The bench is release 1.1's, unchanged, and the white-box bench and the
+  four-state reset check also run on the grade's sources.
+* Sign-off (`signoff/hzc_1200.toml`) includes the locked limits of the
+  grade and holds ports, pins, pin order and outline to release 1.0's
+  database after pin placement (`frozen`).
+
+## Targets and results of release 2.0
+
+| target | specification | release 1.1 (run 117) | release 2.0 (run 124) | source |
+|---|---|---|---|---|
+| core clock | 0.833 ns at SS with aging (0.909 ns for 1.1) | setup +21.1 ps | +3.6 ps | sign-off `slack` |
+| setup at TT and FF | | +125.5, +177.2 ps | +102.5, +143.8 ps | sign-off `slack` |
+| hold at SS, TT, FF (no aging credit) | at least 0 | +23.3, +14.4, +10.0 ps | +23.3, +14.2, +9.8 ps | sign-off `slack` |
+| shift setup and hold | 10 ns, `scan_en` timed | +312.8 ps, +10.0 ps | +369.1 ps, +9.8 ps | sign-off `slack` |
+| sustained test and update rate | at least 0.99 and 0.495 | 1.0, 0.5 | 1.0, 0.5 | bench `+test=workload` |
+| line and branch coverage, mutants | 90%; 85% and 70% | 100%, 100%; 93.3%, 95% | 100%, 100%; 93.3%, 95% | sign-off `coverage`, `mutants` |
+| read to write | 6 cycles | 6 | 6 (no stage added) | Plan of hzc, Pipeline |
+| outline, pins, pin order | release 1.1's, W = 225 um | 225 x 168.75 um | the same, held by `frozen` | sign-off `frozen`, `goals` |
+| starting utilization over the L | 52 +- 0.5% | 52.1% | 52.06% at the start (51.86% before the timing hunk, run 118), 57.5% placed | own floorplan check |
+| instances, cell area | | 56,023 placed, 7,609.7 um2 | 55,012 placed, 7,569.2 um2 | sign-off `placement` |
+| SLVT share | at most 25% | 3.2% | 6.9% (3,769 cells) | own check |
+| clock skew, every sink with SRAM clock pins | 80 ps | 62.8, 46.5, 38.0 ps | 61.3, 46.0, 37.8 ps | own check |
+| clock transition at every tree pin | 50 ps | 27.0 ps | 27.0 ps | own check |
+| M5/M6 share of clock wire above the leaves | at least 90% | 92.3% | 91.9% | own check |
+| port registers near the mean clock arrival | 5% of the period | 12.0 of 45.5 ps | 12.6 of 41.65 ps | sign-off `clocks` |
+| max transition, data | 80 ps | 71.6 ps | 71.9 ps | sign-off `electrical` |
+| static IR drop | 2% per rail | 1.21%, 1.28% | 1.23%, 1.27% | sign-off `ir` |
+| routing, DRC, LVS, gate-level simulation | clean, every run | clean, 24 of 24 | clean, 24 of 24 | sign-off |
+| scan shift | every chain | 8 chains | 8 chains (1,147 flops in six, 1,145 and 78) | own check |
+| abstract, models, hand-off SDCs | pins as release 1.1's; within 1% or 1 ps | pass | pass; hand-off SDCs within 0.002 ps of sign-off | own checks |
+| power of the workload (TT) | reported | 56.0 mW at 0.909 ns | 60.5 mW at 0.833 ns | sign-off `power` |
+| leakage (TT) | reported | 1.28 mW | 1.31 mW | sign-off `power` |
+
+Power and leakage are what the grade costs: the faster clock and the extra
+SLVT cells. The macro power is the kit's placeholder views' plus the
+specification's figures, so the totals are estimates.
+
+## What is closed and what is open in release 2.0
+
+Closed, with the run that shows it:
+
+* The grade's plan with its area budget and per-stage slack table (Speed
+  grade hzc_1200; run 118), and its review before any RTL change: nine
+  findings, G5 to G13, each fixed or answered, beside the outline plan's
+  G1 to G4 (Design review of hzc, Speed grade reviews).
+* The trial at 0.833 ns (run 118): placed timing -13.9 ps, within the
+  bound of -42 ps, with no RTL change; the bench, coverage and mutants on
+  the grade's sources.
+* The first full pass (run 119), the trials of a level-1 clock lead
+  (run 120) and of late clocks on the mask registers (run 122), neither
+  kept, and the bank-enable hunk that closed the grade (run 121).
+* Sign-off of `hzc_1200` with every check in both modes at every corner,
+  every own check on the grade's database, the record and the release run
+  (run 124), from one `make release-2.0` at eight threads from a clean
+  checkout.
+* CI runs the grade's bench, coverage, mutants, white-box bench, reset
+  check and grade-script checks, and places the grade with its early
+  sign-off, floorplan and derate checks.
+
+Open, and weaknesses:
+
+* The worst setup path, slice 1's older-source select into its stage-3
+  rows, keeps only +3.6 ps at SS. The grade meets its targets, but a
+  further ECO of the same class would start with little room.
+* The three power-only mutants of release 1.0 survive sign-off's count
+  on the grade's sources too; the white-box bench catches them there.
+* Release 1.0's and release 1.1's open items below hold for release 2.0:
+  `LANES = 8` is an estimate, and the macro power is an estimate.
+* The level-1 comparisons of the coarse test map to a ripple of majority
+  gates, because the mapper reads no period and no late arrival from the
+  macro. The grade closes around it with the bank-enable hunk; a future
+  change to cycle 1 would meet the same ripple.
+* `grade/grade.mk` repeats the shape of ECO 1's source rules in
+  `eco/eco1.mk` (patched copy, stamp, design file).
+* The pending list (`tb/pending`) holds only its locked row; no item of
+  the grade is open there.
 
 ## Release 1.1
 
@@ -60,7 +171,7 @@ Views of release 1.1).
 
 ![release 1.1 routed, with the cells that ECO 1 added in red](runs/hzc_eco1_route.png)
 
-## Targets and results
+## Targets and results of releases 1.0 and 1.1
 
 | target | specification | release 1.0 (run 112) | release 1.1 (run 117) | source |
 |---|---|---|---|---|
@@ -190,7 +301,7 @@ protocol models.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | bench, coverage and mutants through sign-off, synthesis to global placement, early sign-off, the floorplan check and its bad case, the four-state reset check, the derate check, the set-up script's bad case and the white-box bench |
+| `make ci` | bench, coverage and mutants through sign-off, synthesis to global placement, early sign-off, the floorplan check and its bad case, the four-state reset check, the derate check, the set-up script's bad case and the white-box bench; then the same for the speed grade on its sources (bench, coverage, mutants, white-box, reset and grade-script checks, placement, early sign-off, floorplan and derate checks) |
 | `make place` | synthesis, floorplan, power grid, pins, scan and global placement under `build/hzc/` |
 | `make signoff` | from a clean build to GDS and the hand-off views, the whole sign-off run, then every own check and its bad case; fails unless sign-off says SIGNOFF PASS and every own check passes; `RECORD=--record` writes `runs/signoff.csv` |
 | `make release` | on the build that `make signoff` left, once its `runs/signoff.csv` is committed: `signoff run --release`, which passes only with every check passed and nothing open |
@@ -207,6 +318,12 @@ protocol models.
 | `make image-eco1` | the routed picture of the ECO's database with its added cells, in `runs/` |
 | `make model` | the Murphi models of the scoreboard and the pipeline (installs Debian's rumur if missing) |
 | `make xcheck` | the four-state reset check in Icarus |
+| `make release-2.0` | release 1.0 to its pins (which `frozen` reads), then the speed grade from a clean build to its views, its sign-off and every own check on its database; fails unless sign-off says SIGNOFF PASS and every own check passes; `RECORD=--record` writes its figures |
+| `make grade-src`, `make grade-place`, `make grade-views` | the grade's patched sources in `build/hzc_1200/src`; its flow to placement; to GDS and release 2.0's hand-off views in `build/hzc_1200/handoff` |
+| `make LEVEL=hzc_1200 TARGET` | any stage target above (`place`, `cts`, `route`, `gds`, `early`, `check-floorplan`, `check-derates`) for the grade, in `build/hzc_1200` |
+| `make grade-checks`, `make test-grade` | the own checks on the grade's database, its hand-off SDCs (after its sign-off), the white-box bench and the reset check on its sources; the grade scripts' bad cases |
+| `make signoff-grade`, `make release-grade` | sign-off of the grade's build; `--release` once its record is committed |
+| `make update-grade-views`, `make image-grade` | copies release 2.0's views into `views/release_2.0`; the routed picture in `runs/` |
 
 `build/` is a scratch folder. Every result is rebuilt from the committed
 files. The flow runs at eight threads (`THREADS` in the Makefile), the
@@ -220,6 +337,8 @@ the same count.
   floorplan, clocking, power, scan, sizes and margins).
 * `doc/design_review.rst`: the review findings and what covers each.
 * `doc/eco1.rst`: the plan of ECO 1 (`SURVIVOR_LIMIT`).
+* `doc/grade.rst`: the plan of the speed grade `hzc_1200`, with its area
+  budget and per-stage slack table.
 * `doc/integration.rst`: notes for chip integration.
 * `doc/release.rst`: release notes.
 * `runs/`: the run table and a record of each run that decided something.
