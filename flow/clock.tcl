@@ -130,10 +130,9 @@ proc build_tree {net} {
   }
 }
 
-# Clock cells are SLVT. In trials this took the slow-corner latency from
-# 465 to 400 ps, and with it the part of each path that the derates cannot
-# share, for about 2% of the cells.
-set clock_vt SL
+# Clock cells take clock_vt (SLVT) from the settings. In trials SLVT took
+# the slow-corner latency from 465 to 400 ps, and with it the part of each
+# path that the derates cannot share, for about 2% of the cells.
 
 # floorplan by query
 set notch_x [expr {$die_width - $notch_width}]
@@ -152,7 +151,6 @@ set core_north [expr {$die_height - $core_margin}]
 # Long ribs run up the two bank-row channels and the input strip to the
 # north edge. Short ribs fill the lower half between them and the short
 # arm up to the notch, so that no two ribs stand more than rib_pitch apart.
-set rib_pitch 25.0
 set long_ribs {}
 foreach {west east} [list [lindex $banks 0 2] [lindex $banks 1 0] [lindex $banks 2 2] [lindex $banks 3 0] \
                          [lindex $banks 3 2] $notch_x] {
@@ -186,7 +184,6 @@ set half_middle(east) [expr {($spine_middle + $spine_east) / 2}]
 
 # tap spots
 # One every tap_pitch along each rib, except where a macro covers it.
-set tap_pitch 20.0
 set spots {}
 foreach rib $ribs {
   lassign $rib x top
@@ -356,11 +353,9 @@ foreach name [concat $trunk $taps $fixed] {
 }
 
 # leaf and branch trees
-# A leaf buffer drives at most 20 sinks within 12 um, and a tap or branch
-# buffer at most 8 loads within 35 um, which keeps every clock pin under
+# leaf_limits bound a leaf buffer's sinks and span, and branch_limits those
+# of a tap or branch buffer (settings), which keeps every clock pin under
 # the slew limit at the slow corner.
-set leaf_limits {20 12 BUFx8}
-set branch_limits {8 35 BUFx16f}
 set tree_count 0
 set depth {}
 foreach net $leaf_nets {
@@ -402,8 +397,6 @@ proc mean_latency {tap} {
   expr {$sum / [llength $pins]}
 }
 
-set balance_step 22.0
-set sram_lead 20.0
 set delay_count 0
 for {set round 0} {$round < 4} {incr round} {
   foreach tap $taps {
@@ -462,7 +455,7 @@ estimate_parasitics -placement
 free_scan_enable
 repair_design -max_wire_length $max_wire_length
 hold_scan_enable
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10
 detailed_placement
 
 # Hold is repaired with scan_en free, so that the chain paths from QN to
@@ -470,7 +463,7 @@ detailed_placement
 # channels beside the pin edges take the most buffers.
 free_scan_enable
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -max_utilization $utilization_ceiling
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $utilization_ceiling
 hold_scan_enable
 detailed_placement
 check_placement -verbose

@@ -127,15 +127,24 @@ set place_setup_repair [expr {$level ne "hzc"}]
 set place_repair_utilization 75
 
 # clock tree
-# First pass: the tool's tree with clustered leaves, LVT buffers. SLVT is
-# allowed from the repair after the tree on, within the 25% share.
-set tree_root_buffer BUFx16f_ASAP7_75t_L
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set tree_cluster_size 20
-set tree_cluster_diameter 30
-set repair_dont_use $synth_dont_use
+# flow/clock.tcl builds the tree by hand: a spine between the survivor row
+# and the bank row, ribs up the channels at most rib_pitch apart, taps every
+# tap_pitch along each rib, and below each tap leaf and branch buffers by
+# recursive bisection, each limited to a number of loads within a span (um)
+# and driven by the named buffer. Every clock cell has threshold clock_vt
+# from the start. Taps that run early get buffers of balance_step ps until
+# they meet the latest, and SRAM taps are aimed sram_lead ps earlier. The
+# repair after the tree keeps setup_margin_ps and hold_margin_ps, and hold
+# buffers stop at utilization_ceiling (floorplan section).
+set clock_vt SL
+set rib_pitch 25.0
+set tap_pitch 20.0
+set leaf_limits {20 12 BUFx8}
+set branch_limits {8 35 BUFx16f}
+set balance_step 22.0
+set sram_lead 20.0
+set setup_margin_ps 5
 set hold_margin_ps 10
-set repair_utilization 75
 
 # routing
 # Margins of the repair at global route against the extracted routed block
