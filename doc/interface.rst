@@ -251,8 +251,9 @@ Bins
 A bin begin opens a bin with its clear depth. Primitives inside a bin are
 tested against the pyramid and update it. A bin end closes it: the block
 waits until every earlier primitive has been tested, then retests the stored
-survivors (below) against the final pyramid and emits their masks. No input
-word is taken while the retest runs.
+survivors (below) against the final pyramid and emits their masks. No word
+leaves the input queue while the retest runs, so ``prim_ready`` falls once
+the queue is full.
 
 A bin begin that arrives while a bin is open first ends that bin, exactly as
 a bin end would. A bin end outside a bin, and a reserved word anywhere, is
@@ -374,11 +375,12 @@ rises, and a read of a core register within seven.
      - ``STATUS``
      - RO
      - 0
-     - [0] bin open, [1] retest running, [2] block idle (no word held
-       anywhere and no mask waiting), [8:4] draws held by the scoreboard (the youngest draw is held
-       until the next one opens, so an idle block reads 1 here after its
-       first primitive, until a core reset),
-       [26:16] survivors stored in the open bin
+     - [0] bin open (until its bin-end retest has ended), [1] retest
+       running, [2] block idle (no word held anywhere and no mask waiting;
+       stored survivors do not count), [8:4] draws held by the scoreboard
+       (the youngest draw is held until the next one opens, so an idle block
+       reads 1 here after its first primitive, until a core reset),
+       [26:16] survivors stored in the open bin, 0 between bins
    * - 0x03
      - ``PRIM_COUNT``
      - RO
@@ -388,7 +390,8 @@ rises, and a read of a core register within seven.
      - ``CULLED_COUNT``
      - RO
      - 0
-     - masks emitted with all bits zero since the last bin begin
+     - masks emitted with all bits zero since the last bin begin, counted
+       when the mask is decided, not when it leaves the block
    * - 0x05
      - ``SPILL_COUNT``
      - RO
@@ -406,14 +409,17 @@ or the new value.
 ``CONTROL`` is seen by the core through a synchronizer and is taken by each
 bin at its bin begin, so a bin keeps the settings it started with. A write
 reaches the core within 3 ``clk_reg`` cycles plus 3 ``clk_core`` cycles of
-its acknowledge. Primitives outside a bin follow neither bit.
+its acknowledge. A bin that begins while a write crosses takes each bit old
+or new. Primitives outside a bin follow neither bit.
 
 Resets
 ------
 
 Each reset is asserted asynchronously at its pin and is synchronized inside
-the block. The logic of a domain is in reset from 3 cycles of its clock
-after the pin falls until 3 cycles after it rises.
+the block. The logic of a domain is in reset from the third rising edge of
+its clock that samples the pin low until the third that samples it high.
+``prim_ready``, ``mask_valid`` and ``reg_ack`` fall at the third edge that
+samples the pin low and can rise at the fourth that samples it high.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +449,9 @@ While the core logic is in reset ``prim_ready`` and ``mask_valid`` are low,
 from the first cycle on, and stay low until the cycle after it leaves reset.
 While the register logic is in reset ``reg_ack`` is low and ``reg_req`` is
 ignored. A request that is still high when the register reset ends is taken
-as a new request.
+as a new request in the first cycle after the reset, and its acknowledge
+times count from that cycle, so a request to ``ID``, ``CONTROL`` or an
+unmapped address is acknowledged within two.
 
 A read of a core register while the core logic is in reset, or across the
 start of a core reset, is acknowledged with read data 0 or with the value
