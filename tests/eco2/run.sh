@@ -1,0 +1,86 @@
+#!/usr/bin/env bash
+# ECO 2 white-box bench (Icarus): limit writes against a core reset, synchronizer as built and one edge late
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+sources=${1:-${ECO2_SOURCES:-}}
+out=${ECO2_OUT:-$root/build/eco2_whitebox}
+[ -n "$sources" ] || { echo "eco2: name the patched source folder (rtl/ and design.json)"; exit 1; }
+[ -f "$sources/design.json" ] || { echo "eco2: $sources/design.json not found"; exit 1; }
+platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog
+for tool in iverilog vvp python3 timeout; do
+    command -v "$tool" > /dev/null || { echo "eco2: $tool not found"; exit 1; }
+done
+rm -rf "$out"
+mkdir -p "$out/models"
+
+# Run-time models as the white-box bench has them: the kit's fakeram with a
+# plain write in place of its OR, and a clock-gate cell whose latch starts closed
+for macro in fakeram_256x128 fakeram_256x64 fakeram7_256x32; do
+    [ -f "$platform/$macro.v" ] || { echo "eco2: $platform/$macro.v not found"; exit 1; }
+    sed -E -e 's/<= *\(wd_in\) *\| *\(mem\[addr_in\]\) *;/<= wd_in;/' -e '/^\s*specify/,/endspecify/d' \
+        "$platform/$macro.v" > "$out/models/$macro.v"
+    grep -q '<= wd_in;' "$out/models/$macro.v" || { echo "eco2: the write of $macro.v was not replaced"; exit 1; }
+done
+cat > "$out/models/icg.v" <<'MODEL'
+module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+    reg enable_latch = 1'b0;
+    always @(CLK or ENA or SE)
+        if (!CLK)
+            enable_latch <= ENA | SE;
+    assign GCLK = CLK & enable_latch;
+endmodule
+MODEL
+
+# RTL files as design.json names them: in the source folder, or else from
+# the project's root, as make's copies name them
+python3 - "$root" "$sources" > "$out/files.txt" <<'NAMES'
+import json, os, sys
+root, sources = sys.argv[1], os.path.abspath(sys.argv[2])
+for name in json.load(open(os.path.join(sources, "design.json")))["files"]:
+    found = [path for path in (os.path.join(sources, name), os.path.join(root, name)) if os.path.isfile(path)]
+    if not found:
+        sys.exit(f"eco2: {name} not found")
+    print(found[0])
+NAMES
+mapfile -t files < "$out/files.txt"
+
+if ! iverilog -g2012 -o "$out/bench.vvp" -s hzc_eco2_tb "$root/tests/eco2/hzc_eco2_tb.sv" \
+        "${files[@]}" "$out"/models/*.v > "$out/build.log" 2>&1; then
+    echo "eco2: the bench does not build, see $out/build.log"
+    exit 1
+fi
+
+# Four runs side by side, each passing only on its own verdict line
+runs=("0.909 nominal" "0.909 late" "0.833 nominal" "0.833 late")
+for entry in "${runs[@]}"; do
+    read -r period sync <<< "$entry"
+    arguments=(+period_ns="$period" +seed=7)
+    if [ "$sync" = late ]; then
+        arguments+=(+late)
+    fi
+    (
+        status=0
+        timeout 900 vvp -n "$out/bench.vvp" "${arguments[@]}" > "$out/$period-$sync.log" 2>&1 || status=$?
+        echo "$status" > "$out/$period-$sync.status"
+    ) &
+done
+wait
+
+failed=0
+for entry in "${runs[@]}"; do
+    read -r period sync <<< "$entry"
+    name="$period-$sync"
+    status=$(cat "$out/$name.status" 2> /dev/null || echo none)
+    grep -E '^(clk_core|core register|read in the cycle)' "$out/$name.log" | sed "s/^/eco2: $name: /" || true
+    if [ "$status" = 0 ] && grep -qx 'ECO2 PASS' "$out/$name.log"; then
+        echo "eco2: $name passes"
+    elif grep -q '^ECO2 FAIL' "$out/$name.log"; then
+        grep -m 3 '^ECO2 FAIL' "$out/$name.log" | sed "s/^/eco2: $name: /"
+        echo "eco2: $name fails"
+        failed=1
+    else
+        echo "eco2: $name exited with $status and gave no verdict, see $out/$name.log"
+        failed=1
+    fi
+done
+[ "$failed" -eq 0 ] && echo "ECO2 PASS" || { echo "ECO2 FAIL"; exit 1; }
