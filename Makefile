@@ -268,9 +268,12 @@ ci:
 	$(GRADE_MAKE) early
 	$(GRADE_MAKE) check-floorplan
 	$(GRADE_MAKE) check-derates
+	$(MAKE) eco2-ci
+	$(GRADE_MAKE) eco2-ci
 
 clean:
 	rm -rf $(BUILD)
 
 include eco/eco1.mk
 include grade/grade.mk
+include eco2/eco2.mk

@@ -103,8 +103,13 @@ Clocks and resets
      - asynchronous, active low
 
 Each reset is synchronized inside the block and may be given alone or
-together with the other, in any order. Every flop has a synchronous reset,
-so a clock must run while its reset is low. No port takes a transfer while
+together with the other, in any order. At power-up both are low, and
+``rst_core_n`` stays low until six rising ``clk_reg`` edges have sampled
+``rst_reg_n`` low, so that the register side has dropped the request that
+its flip-flops powered up with before the core logic leaves reset. Every
+release with ``SURVIVOR_LIMIT`` needs this, or the core can take a random
+write of the limit after the power-on reset. Every flop has a synchronous
+reset, so a clock must run while its reset is low. No port takes a transfer while
 the logic behind it is in reset. The interface document gives what each
 reset clears.
 
@@ -147,17 +152,25 @@ The registers, their addresses and the request/acknowledge rules are in the
 Registers section of "Interface of hzc". Release 1.1 adds
 ``SURVIVOR_LIMIT`` at 0x06 (ECO 1 of hzc). A driver that needs a short
 bin-end stall writes a smaller limit once after reset. The register is
-kept on ``clk_core``, so a core reset alone sets it back to 1,024 and the
-driver writes it again. A write of it is the one request that waits for a
-core reset to end.
+kept on ``clk_core``, so a core reset sets it back to 1,024, and the
+driver writes it again once the reset has ended (``prim_ready`` high again
+is a safe sign). A write of it is the one request that waits for a core
+reset to end.
+
+In releases 1.2 and 2.1 (ECO 2 of hzc), an acknowledge of that write that
+comes after the core logic has left reset always means that the new value
+is in effect. A write whose acknowledge comes after ``rst_core_n`` falls
+and before the core logic leaves reset leaves 1,024 or the new value, so a
+driver that saw ``prim_ready`` fall while its write was open writes it
+again after the reset. In releases 1.1 and 2.0 a write taken just before a
+core reset reaches the core can be acknowledged after the reset with the
+limit at 1,024.
 
 A read of ``SURVIVOR_LIMIT`` does not wait. While the core logic is in
 reset, or when the read meets the start of a core reset, it is
-acknowledged with 0 or with the value from before the reset, never with
-the 1,024 that the reset loads, as for every core register. A driver that
-checks the limit after a core reset reads it once the reset has ended
-(``prim_ready`` high again is a safe sign), and then reads 1,024. Release
-2.0 keeps this behaviour.
+acknowledged with 0 or with the value from before the reset, as for every
+core register. A driver that checks the limit after a core reset reads it
+once the reset has ended.
 
 Scan
 ----

@@ -16,7 +16,11 @@ before it is written, and sign-off's equivalence check proves it.
 A register is matched by name, by a line "OLD NEW" of the names file
 where synthesis named it differently, or else by the values at its input.
 
-Usage: cone_patch.py OLD_NETLIST NEW_NETLIST OUT_TCL REPORT NAMES LIBERTY...
+Usage: cone_patch.py [--prefix=NAME] OLD_NETLIST NEW_NETLIST OUT_TCL REPORT NAMES LIBERTY...
+
+New cells and nets are named NAME_cell_N and NAME_net_N (NAME is eco1
+unless given), so that a later ECO on a patched database names its own
+apart from those of the earlier one.
 """
 
 import gzip
@@ -25,6 +29,7 @@ import re
 import sys
 from collections import defaultdict
 
+PREFIX = "eco1"
 SEED_WIDTH = 12288
 WIDTH = SEED_WIDTH
 MASK = (1 << WIDTH) - 1
@@ -672,8 +677,12 @@ def prove(old, old_alias, new, new_alias, keys, cells, liberty, folder):
 
 
 def main():
-    old_path, new_path, out_path, report_path, names_path = sys.argv[1:6]
-    cells = read_liberty(sys.argv[6:])
+    global PREFIX
+    arguments = sys.argv[1:]
+    if arguments and arguments[0].startswith("--prefix="):
+        PREFIX = arguments.pop(0).split("=", 1)[1]
+    old_path, new_path, out_path, report_path, names_path = arguments[:5]
+    cells = read_liberty(arguments[5:])
     old = Netlist(old_path, cells)
     new = Netlist(new_path, cells)
 
@@ -801,7 +810,7 @@ def attempt(old, new, cells, seeds, fresh, out_path, report_path, names_path):
 
     def fresh_net():
         counter[0] += 1
-        name = f"eco1_net_{counter[0]}"
+        name = f"{PREFIX}_net_{counter[0]}"
         commands.append(f"create_net {name}")
         return name
 
@@ -855,7 +864,7 @@ def attempt(old, new, cells, seeds, fresh, out_path, report_path, names_path):
         net = fresh_net()
         created[new_net] = net
         counter[0] += 1
-        instance = f"eco1_cell_{counter[0]}"
+        instance = f"{PREFIX}_cell_{counter[0]}"
         commands.append(f"create_cell {instance} {master}")
         copied_cells.append((instance, master))
         for input_pin in cells[master]["inputs"]:
@@ -1043,7 +1052,7 @@ def attempt(old, new, cells, seeds, fresh, out_path, report_path, names_path):
                  if patched_value.get(patched_points.get(key)) != check_value.get(net)]
         if wrong:
             for new_net, net in sorted(created.items()):
-                if patched_value.get(net) != check_value.get(new_net) and not net.startswith("eco1_") \
+                if patched_value.get(net) != check_value.get(new_net) and not net.startswith(PREFIX + "_") \
                         and net not in converted:
                     driver = new.driver.get(new_net)
                     print(f"cone_patch: new net {new_net} (driven by {driver}) realized by {net} differs",

@@ -1,4 +1,4 @@
-# ECO 1 patch on release 1.0's routed database
+# Functional patch of an ECO on a routed database
 #
 # Sourced by flow/eco.tcl (ECO_PATCH) once the incremental global route has
 # started and before the repair, so that every net touched here is routed
@@ -6,7 +6,11 @@
 # found ($build_dir/patch.txt), places the new cells beside what they
 # connect to, clocks and scans the new flops, removes the gates that drive
 # nothing any more, and writes the new chain table.
+# ECO_NAME (eco1 unless set) names the ECO in messages and report files, as
+# cone_patch.py --prefix names its new nets.
 
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco1"}]
+set eco_label "ECO [string trimleft $eco_name eco]"
 set db [ord::get_db]
 set patch_cells {}
 set patch_flops {}
@@ -25,7 +29,7 @@ proc find_net {name} {
       return $net
     }
   }
-  error "ECO 1: no net $name"
+  error "${::eco_label}: no net $name"
 }
 
 proc find_inst {name} {
@@ -35,7 +39,7 @@ proc find_inst {name} {
       return $inst
     }
   }
-  error "ECO 1: no instance $name"
+  error "${::eco_label}: no instance $name"
 }
 
 # start cells
@@ -89,7 +93,7 @@ foreach line [split [read $stream] \n] {
     connect {
       set iterm [[find_inst $first] findITerm $second]
       if {$iterm eq "NULL"} {
-        error "ECO 1: no pin $first/$second"
+        error "${::eco_label}: no pin $first/$second"
       }
       if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
@@ -100,12 +104,12 @@ foreach line [split [read $stream] \n] {
       dict set flop_clock [db_name $first] $second
     }
     default {
-      error "ECO 1: unknown edit $line"
+      error "${::eco_label}: unknown edit $line"
     }
   }
 }
 close $stream
-puts "ECO 1: [llength $patch_cells] cells added, [llength $patch_flops] of them flops"
+puts "${::eco_label}: [llength $patch_cells] cells added, [llength $patch_flops] of them flops"
 
 # gates that drive nothing
 # A start gate whose every output lost its loads is removed, and so on
@@ -199,7 +203,7 @@ foreach round {1 2 3 4} {
 }
 foreach inst $patch_cells {
   if {[$inst getPlacementStatus] eq "NONE"} {
-    error "ECO 1: [$inst getName] connects to nothing placed"
+    error "${::eco_label}: [$inst getName] connects to nothing placed"
   }
 }
 
@@ -306,7 +310,7 @@ foreach flop $patch_flops {
     }
   }
   if {$leaf eq ""} {
-    error "ECO 1: no clock leaf of $clock with room for [$flop getName]"
+    error "${::eco_label}: no clock leaf of $clock with room for [$flop getName]"
   }
   dict incr leaf_load [$leaf getName]
   [$flop findITerm CLK] connect $leaf
@@ -317,7 +321,7 @@ foreach flop $patch_flops {
   $next connect [[$flop findITerm QN] getNet]
   [$flop findITerm SI] connect $path
   dict set changed_nets [$path getName] 1
-  puts "ECO 1: [$flop getName] on $clock after [$nearest getName]"
+  puts "${::eco_label}: [$flop getName] on $clock after [$nearest getName]"
 }
 
 # taps on the start's buffer trees
@@ -361,7 +365,7 @@ foreach inst $patch_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]
-        || [string match eco1_net_* [$net getName]] || [$net getSigType] eq "CLOCK"} {
+        || [string match ${::eco_name}_net_* [$net getName]] || [$net getSigType] eq "CLOCK"} {
       continue
     }
     set best $net
@@ -384,17 +388,17 @@ foreach inst $patch_cells {
     }
   }
 }
-puts "ECO 1: $taps pins of new cells moved to a nearer net of their input's buffer tree"
+puts "${::eco_label}: $taps pins of new cells moved to a nearer net of their input's buffer tree"
 sweep 0
-puts "ECO 1: [llength $removed] gates removed"
+puts "${::eco_label}: [llength $removed] gates removed"
 
-set stream [open $reports/eco1_removed.txt w]
+set stream [open $reports/${eco_name}_removed.txt w]
 puts $stream [join [lsort $removed] \n]
 close $stream
-set stream [open $reports/eco1_flops.txt w]
+set stream [open $reports/${eco_name}_flops.txt w]
 puts $stream [join [lsort [lmap flop $patch_flops {$flop getName}]] \n]
 close $stream
-set stream [open $reports/eco1_renamed.txt w]
+set stream [open $reports/${eco_name}_renamed.txt w]
 foreach {old_name new_name} $renamed {
   puts $stream "$old_name $new_name"
 }
@@ -412,7 +416,7 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
   while {1} {
     set found [scan_successor $net]
     if {$found eq {}} {
-      error "ECO 1: chain $chain stops at net [$net getName]"
+      error "${::eco_label}: chain $chain stops at net [$net getName]"
     }
     lassign $found term inverted
     incr inversions $inverted
@@ -425,11 +429,11 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
     set net [[$inst findITerm QN] getNet]
   }
   if {[$term getName] ne "scan_out\[$chain\]"} {
-    error "ECO 1: chain $chain ends at [$term getName]"
+    error "${::eco_label}: chain $chain ends at [$term getName]"
   }
   set parity [expr {$inversions % 2 ? "odd" : "even"}]
   puts $stream "$chain [llength $flops] $parity [lindex $flops 0] [lindex $flops end]"
-  puts "ECO 1: chain $chain has [llength $flops] flops, $parity inversions"
+  puts "${::eco_label}: chain $chain has [llength $flops] flops, $parity inversions"
 }
 close $stream
 
@@ -469,4 +473,4 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final_kept.spef
 }
-puts "ECO 1: [dict size $patched_nets] nets with new pins keep the placement estimate"
+puts "${::eco_label}: [dict size $patched_nets] nets with new pins keep the placement estimate"

@@ -1,4 +1,4 @@
-# ECO 1: start cells keep their places
+# Start cells of an ECO keep their places
 #
 # Sourced by flow/eco.tcl (ECO_AFTER_REPAIR) after the repair and before the
 # legalizer. A start cell that the repair gave another size stays where it
@@ -47,4 +47,4 @@ foreach inst [$block getInsts] {
     incr kept
   }
 }
-puts "ECO 1: $kept resized start cells fit in place, $restored go back to their old size"
+puts "ECO: $kept resized start cells fit in place, $restored go back to their old size"

@@ -4,7 +4,7 @@
 # sources the sign-off command's SDC file.
 cd "$(dirname "$0")/.."
 build=${STAGE_DIR:-build/hzc}
-cases=build/tests/handoff_sdc_bad
+cases=${CASES_DIR:-build/tests}/handoff_sdc_bad
 logs=$build/logs
 mkdir -p "$logs" "$cases"
 

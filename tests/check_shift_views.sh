@@ -5,7 +5,7 @@
 # functional model, which has no scan_en arc, each on every fault in it.
 cd "$(dirname "$0")/.."
 build=${STAGE_DIR:-build/hzc}
-cases=build/tests/shift_views_bad
+cases=${CASES_DIR:-build/tests}/shift_views_bad
 logs=$build/logs
 mkdir -p "$logs"
 

@@ -1,0 +1,72 @@
+ECO 2 of hzc
+============
+
+ECO 2 changes how a write of ``SURVIVOR_LIMIT`` meets a core reset. It is
+made on the routed databases of release 1.1 and of the speed grade
+``hzc_1200`` (release 2.0), and the results are release 1.2 and release
+2.1. Nothing else changes: function, ports, pins, outline, scan chains and
+the flip-flops are those of the release below each.
+
+A write reaches the core on the request and acknowledge of the register
+crossing, and the core loads the limit on the edge at which it raises its
+acknowledge. That acknowledge then needs two ``clk_reg`` synchronizer flops
+and the ``reg_ack`` register to reach the port, 12 to 16 ns in all. A core
+reset at its minimum of 16 ``clk_core`` cycles holds the core logic for
+13.3 ns at 0.833 ns and 14.5 ns at 0.909 ns. So a reset can reach the core
+logic just after the core took a write and end before the port
+acknowledges it, and the driver must then find the new value in effect.
+Making the reset longer only moves the window, since a synchronizer that
+resolves one edge late adds a ``clk_reg`` cycle.
+
+Rule
+----
+
+Interface of hzc, Resets, gives the outcome by the ``clk_reg`` edge at which
+the write's ``reg_ack`` is high. A write acknowledged before ``rst_core_n``
+falls is undone by the reset, a write acknowledged after the core logic has
+left reset has its value in effect, and a write acknowledged in between
+leaves 1,024 or the written value. A write that the reset meets before the
+core has taken it still waits for the reset to end. ``eco2/spec.patch``
+applies the rule, and it also carries the interface's corrections that fall
+in sentences of ECO 1's specification patch.
+
+RTL change
+----------
+
+``eco2/rtl.patch`` changes ``hzc_reg_cdc`` and one connection in ``hzc``:
+
+* A write's request stays high until the ``clk_reg`` edge at which
+  ``reg_ack`` is sampled, one cycle longer than a read's. ``hzc`` connects
+  ``reg_ack`` to the crossing as ``port_acknowledge``, which ends a write's
+  request and masks ``read_done`` in the write's acknowledge cycle.
+* The core reset sets ``limit`` to 1,024 only in cycles in which no write's
+  transfer is open. A transfer is open while the core's acknowledge, the
+  synchronized request and the write flag are all high, which is from the
+  edge after the core takes the write until it sees the request fall.
+
+No flip-flop is added or removed, and reads keep their timing. A request
+that starts in the cycle after a write's acknowledge waits one cycle longer
+for the crossing to clear. That costs nothing while the synchronizers
+resolve on their first edge, and one cycle where one resolves late, so the
+interface allows eight cycles for such a request and keeps seven for every
+other (Interface of hzc, Registers).
+
+Why it holds
+------------
+
+While the core sees the request high, the port has not yet acknowledged.
+If the port acknowledges after the core logic has left reset, the request
+was high through every cycle of the reset, the transfer was open in each of
+them, and the limit kept the written value. This needs no bound on the
+synchronizers' delay or on the ratio of the clocks.
+
+If the port acknowledges before ``rst_core_n`` falls, the core sees the
+request fall at most three ``clk_core`` cycles later (a synchronizer
+resolving one edge late). The logic enters reset at the third edge that
+samples the pin low, so the transfer closes at most one cycle into the
+reset, and the remaining cycles of the 16 set 1,024.
+
+We keep no flag that remembers a write across the reset. Every flip-flop
+has a synchronous reset only, so such a flag would power up at random and
+could hold a random limit through the first core reset. The open transfer
+is made of the handshake's own state, which the register reset clears.
