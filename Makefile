@@ -270,6 +270,7 @@ ci:
 	$(GRADE_MAKE) check-derates
 	$(MAKE) eco2-ci
 	$(GRADE_MAKE) eco2-ci
+	$(MAKE) eco2-formal
 
 clean:
 	rm -rf $(BUILD)

@@ -68,5 +68,38 @@ reset, and the remaining cycles of the 16 set 1,024.
 
 We keep no flag that remembers a write across the reset. Every flip-flop
 has a synchronous reset only, so such a flag would power up at random and
-could hold a random limit through the first core reset. The open transfer
-is made of the handshake's own state, which the register reset clears.
+could hold a random limit through the first core reset.
+
+The open transfer is made of the handshake's own state, which the register
+reset clears, but only from the register logic's fourth ``clk_reg`` edge
+on. At power-up that state can look like an open write, so a core reset
+released at its 16-cycle minimum could leave a random limit, and since
+ECO 1 the core could take a random request once its reset had ended. The
+interface therefore has a power-on rule: ``rst_core_n`` stays low until six
+rising ``clk_reg`` edges have sampled ``rst_reg_n`` low. The formal model
+proves both outcomes at five edges and fails them at four (Design review
+of hzc, ECO 2 review).
+
+Tests
+-----
+
+``eco2/bench.patch`` takes every acknowledge time at the ``clk_reg`` edge at
+which ``reg_ack`` is sampled, and the core's reset window from the third
+``clk_core`` edges that sample the pin low and high. Its sweep of the reset
+pin over a limit write at the minimum reset, in steps of a twentieth of a
+``clk_reg`` cycle at four random phases, runs at 0.909 ns and at 0.833 ns in
+the ``resets`` run, and every acknowledge after the core logic has left
+reset must come with the new value, read back and in a bin of passing
+one-tile primitives. ECO 1's sweep of the minimum resets over the transfer
+checks the same rules.
+
+The sign-off bench runs on Verilator with no look inside the block, so the
+acknowledge synchronizer resolving one edge late is tried in a white-box
+bench of its own (``tests/eco2``, Icarus): the same sweep at both periods,
+with the synchronizer as built and with a third flop forced in, and reads
+back to back and after each write. The formal model (``tests/eco2_formal``)
+proves the rule for a write acknowledged after the core logic has left
+reset, the power-on outcomes under the rule, and the interface's
+acknowledge times, and reaches a write acknowledged after a core reset by
+a cover. Each of the three fails on the
+sources without the RTL patch.

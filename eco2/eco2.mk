@@ -29,7 +29,7 @@ define eco2_start
 @test -f $(ECO2_START)/final.odb || { echo "ECO 2 starts from $(ECO2_START)/final.odb, which is missing"; exit 1; }
 endef
 
-.PHONY: eco2-src eco2-synth eco2-patch eco2 eco2-views update-eco2-frozen update-eco2-views signoff-eco2 eco2-ci release-eco2 eco2-checks eco2-layout-checks eco2-sdc-checks eco2-bench image-eco2 release-1.2 release-2.1
+.PHONY: eco2-formal eco2-src eco2-synth eco2-patch eco2 eco2-views update-eco2-frozen update-eco2-views signoff-eco2 eco2-ci release-eco2 eco2-checks eco2-layout-checks eco2-sdc-checks eco2-bench image-eco2 release-1.2 release-2.1
 
 # patched sources
 $(ECO2)/stamps/src.md5: $(ECO2_PATCHES) design.json $(wildcard rtl/*.v tb/*) doc/interface.rst doc/plan.rst grade/design.py FORCE
@@ -47,9 +47,17 @@ $(ECO2_SRC)/design.json: $(ECO2)/stamps/src.md5
 eco2-src: $(ECO2_SRC)/design.json
 
 # synthesis with the level's script and settings
-$(ECO2)/1_synth.v: $(ECO2_SRC)/design.json flow/synth.tcl flow/config.tcl
+# Its stamp holds the patched RTL and the synthesis settings, so that a
+# change of the bench or the specification alone does not redo the layout.
+$(ECO2)/stamps/synth.md5: $(ECO2_SRC)/design.json flow/synth.tcl flow/config.tcl
+	@{ md5sum $(ECO2_SRC)/rtl/*.v flow/synth.tcl; awk -v keep='design and kit|synthesis' \
+	  '/^# ($(SECTIONS))$$/ {section = substr($$0, 3)} index("|" keep "|", "|" section "|")' \
+	  flow/config.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2)/1_synth.v: $(ECO2)/stamps/synth.md5
 	mkdir -p $(ECO2)/reports
-	HZC_BUILD_DIR=$(ECO2) RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)" \
+	HZC_BUILD_DIR=$(ECO2) RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_SRC)/design.json)" \
 	  yosys -c flow/synth.tcl > $(ECO2_LOGS)/1_synth.log
 	awk '/ cells$$/ {print "ECO 2 synthesis:", $$1, "cells,", $$2, "um2"; exit}' $(ECO2)/reports/synth_stat.txt
 
@@ -183,6 +191,12 @@ eco2-bench: $(ECO2)/1_synth.v
 	  HZC_SDC=$$sdc HZC_NETLIST=$(ECO2)/1_synth.v sta -no_splash -exit scripts/check_derates.tcl || exit 1; \
 	done | tee $(ECO2_LOGS)/check_derates.log
 	! HZC_SDC=tests/cases/derates_wrong.sdc HZC_NETLIST=$(ECO2)/1_synth.v sta -no_splash -exit scripts/check_derates.tcl > $(ECO2_LOGS)/check_derates_bad.log
+
+# formal check of the register crossing with ECO 2, under the power-on
+# rule; the crossing's RTL is the same at both levels
+eco2-formal:
+	@mkdir -p build
+	bash tests/eco2_formal/run.sh | tee build/eco2_formal.log
 
 # layout picture with the cells that ECO 2 added in red
 image-eco2: $(ECO2)/final.gds
