@@ -33,6 +33,23 @@ hzc_1200,setup_slack_ns,0.003556
 hzc_1200,synth_cells,40616
 hzc_1200,timed_endpoints,42681
 hzc_1200,wire_length_um,321681
+hzc_1200_eco2,bench_draws_held_peak,16
+hzc_1200_eco2,bench_s2_pair_cycles,3
+hzc_1200_eco2,bench_test_rate,1
+hzc_1200_eco2,bench_update_rate,0.5
+hzc_1200_eco2,cell_area_um2,7571.63
+hzc_1200_eco2,core_area_um2,36280.5
+hzc_1200_eco2,die_area_um2,37968.8
+hzc_1200_eco2,excepted_endpoints,328
+hzc_1200_eco2,exceptions,21
+hzc_1200_eco2,hold_slack_ns,0.010001
+hzc_1200_eco2,max_delays_ns,4.833
+hzc_1200_eco2,period_ns,0.833
+hzc_1200_eco2,power_mw,60.4813
+hzc_1200_eco2,setup_slack_ns,0.003278
+hzc_1200_eco2,synth_cells,41281
+hzc_1200_eco2,timed_endpoints,42681
+hzc_1200_eco2,wire_length_um,321849
 hzc_eco1,bench_draws_held_peak,16
 hzc_eco1,bench_s2_pair_cycles,3
 hzc_eco1,bench_test_rate,1
@@ -50,3 +67,20 @@ hzc_eco1,setup_slack_ns,0.021108
 hzc_eco1,synth_cells,40009
 hzc_eco1,timed_endpoints,42681
 hzc_eco1,wire_length_um,327615
+hzc_eco2,bench_draws_held_peak,16
+hzc_eco2,bench_s2_pair_cycles,3
+hzc_eco2,bench_test_rate,1
+hzc_eco2,bench_update_rate,0.5
+hzc_eco2,cell_area_um2,7610.61
+hzc_eco2,core_area_um2,36280.5
+hzc_eco2,die_area_um2,37968.8
+hzc_eco2,excepted_endpoints,328
+hzc_eco2,exceptions,21
+hzc_eco2,hold_slack_ns,0.010001
+hzc_eco2,max_delays_ns,4.909
+hzc_eco2,period_ns,0.909
+hzc_eco2,power_mw,56.0019
+hzc_eco2,setup_slack_ns,0.020654
+hzc_eco2,synth_cells,41363
+hzc_eco2,timed_endpoints,42681
+hzc_eco2,wire_length_um,327730
