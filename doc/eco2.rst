@@ -103,3 +103,52 @@ reset, the power-on outcomes under the rule, and the interface's
 acknowledge times, and reaches a write acknowledged after a core reset by
 a cover. Each of the three fails on the
 sources without the RTL patch.
+
+ECO method
+----------
+
+ECO 2 is made as ECO 1 was (ECO 1 of hzc, ECO method), once on each
+routed database, by ``eco2/eco2.mk``: the patched sources are synthesized
+with the level's settings, ``eco/cone_patch.py`` copies the fan-in cones
+of the changed registers into the routed netlist, and the two rounds of
+the ECO stage place the new gates with every start cell locked, repair,
+route incrementally and fill. Both levels change the same 14 endpoints
+(``u_reg_cdc.request``, the 11 bits of ``u_reg_cdc.limit``,
+``u_regs.core_read`` and the ``reg_ack`` register), with 16 gates copied
+at release 1.1 and 25 at release 2.0.
+
+The stage's setup repair runs at sign-off's margin, not the flow's 20 ps
+(``eco2/repair_margin.tcl``). The grade closed at +3.6 ps, and at 20 ps
+the repair reworked 121 closed endpoints and routed the grade at -0.5 ps
+(run 127). At zero it works only on paths that the patch broke.
+
+``signoff/hzc_eco2.toml`` and ``signoff/hzc_1200_eco2.toml`` include the
+locked limits of ``hzc`` and of ``hzc_1200``. Each holds ports, pins, pin
+order, outline, placement and clock tree to its start database, with the
+removed start gates named in its generated frozen table, and bounds the
+added cells at twice the copied gates, for the repair's buffers.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run 128)
+     - release 2.1 (run 129)
+   * - cells added, removed, moved
+     - 18, 9, 0
+     - 39, 9, 0
+   * - setup at SS with aging, before and after (ps)
+     - +21.1, +20.7
+     - +3.6, +3.3
+   * - hold at FF, before and after (ps)
+     - +10.0, +10.0
+     - +9.8, +10.0
+   * - sign-off
+     - SIGNOFF PASS, 30 checks; ``--release`` 31
+     - SIGNOFF PASS, 30 checks; ``--release`` 31
+
+Every own check passed on both databases, and the scan chains and clock
+tree are those of the start.

@@ -377,3 +377,22 @@ release 1.1 at 0.909 ns: 39.0 mW of it is the macros' estimate (35.8 mW in
 release 1.1), 7.8 mW the clock tree and 1.31 mW leakage (1.28 mW). The
 grade has 6.9% SLVT cells, against 3.2%. The static drop, with the macro
 power scaled by 1.2 / 1.1, is 1.23% on VDD and 1.27% on VSS (run 124).
+
+Views of releases 1.2 and 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is ECO 2 on release 1.1's database and release 2.1 ECO 2 on
+release 2.0's. Their hand-offs (``make eco2-views`` and ``make
+LEVEL=hzc_1200 eco2-views``, into ``build/hzc_eco2/handoff`` and
+``build/hzc_1200_eco2/handoff``; committed copies in ``views/release_1.2``
+and ``views/release_2.1``) have the same files as the release below each,
+made from the ECO's database and checked in the same way (``make
+eco2-checks``). The ECO adds no flip-flop and moves no start cell, so the
+pins, the outline, the clock tree and the scan chains, with their table,
+are those of release 1.1 and release 2.0. The chain tables are in
+``build/hzc_eco2/reports/scan_chains.txt`` and
+``build/hzc_1200_eco2/reports/scan_chains.txt``.
+
+The workload power at TT is that of the release below: 56.0 mW at
+0.909 ns for release 1.2 and 60.5 mW at 0.833 ns for release 2.1, with
+leakage of 1.28 and 1.31 mW (runs 128 and 129).

@@ -1,6 +1,37 @@
 Release notes of hzc
 ====================
 
+Releases 1.2 and 2.1
+--------------------
+
+Releases 1.2 and 2.1 are ECO 2 on the routed databases of release 1.1 and
+of release 2.0 (ECO 2 of hzc). They mend how a write of ``SURVIVOR_LIMIT``
+meets a core reset: an acknowledge that comes after the core logic has
+left reset now always means that the new value is in effect. A write's
+request to the core stays high until the edge at which ``reg_ack`` is
+sampled, and the core reset leaves the limit alone while a write's
+transfer is open. No flip-flop, port, pin, scan chain or clock-tree cell
+changes. A request that starts in the cycle after a limit write's
+acknowledge may take eight ``clk_reg`` cycles, and reads keep their timing
+(Interface of hzc, Registers).
+
+The interface also gains a power-on rule, needed by every release with
+``SURVIVOR_LIMIT``: ``rst_core_n`` stays low until six rising ``clk_reg``
+edges have sampled ``rst_reg_n`` low. Without it the core could leave its
+power-on reset with a random limit, or take a random write.
+
+Both are signed off. Run 128 is one ``make release-1.2 RECORD=--record``
+and run 129 one ``make release-2.1 RECORD=--record``, each at eight
+threads from a clean checkout of commit 9721a7f. Sign-off of ``hzc_eco2``
+and of ``hzc_1200_eco2`` said SIGNOFF PASS with every own check on the
+ECO's database passed, and ``frozen`` found no change of ports, pins,
+outline, placement or clock tree against the start. Setup at SS with aging
+is +20.7 ps for release 1.2 and +3.3 ps for release 2.1, and hold +10.0 ps
+at FF for both. ECO 2 added 18 and 39 cells and removed 9 at each level.
+``--release`` then passed on both builds with nothing open (``make
+release-eco2`` and ``make LEVEL=hzc_1200 release-eco2``).
+
+
 Release 2.0
 -----------
 

@@ -333,3 +333,39 @@ run 124 by sign-off.
      - 0
      - 0
      - 7,610
+   * - 126 clock-tree settings moved
+     - c5c00e8
+     - releases 1.0, 1.1 and 2.0 rebuilt: every committed view the same byte for byte
+     - +21.1
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 7,610
+   * - 127 ECO 2 first builds
+     - ECO 2 on 6aa7a70
+     - ECO 2 on releases 1.1 and 2.0: sign-off passes but for the record (release 2.1's figures)
+     - +3.3
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 7,572
+   * - 128 release 1.2, clean run
+     - ECO 1 and ECO 2 on 9721a7f
+     - ``make release-1.2`` from a clean checkout: ``hzc_eco2`` signed off
+     - +20.7
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 7,611
+   * - 129 release 2.1, clean run
+     - grade and ECO 2 on 9721a7f
+     - ``make release-2.1`` from a clean checkout: ``hzc_1200_eco2`` signed off
+     - +3.3
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 7,572

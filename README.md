@@ -9,31 +9,38 @@ Verilog for ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as one flat, L-shaped hard
 block of W = 225 um with nine SRAM macros and 16 tile lanes, and as the
 speed grade `hzc_1200` of the same function and outline at 1.2 GHz.
 
-![release 2.0, the speed grade hzc_1200, routed with its signal wires and M9 straps, level-0 banks along the north edge](runs/hzc_1200_route.png)
+![release 2.1, the speed grade with ECO 2, routed with its signal wires and M9 straps; ECO 2's cells in red by the register port](runs/hzc_1200_eco2_route.png)
 
-**Status: release 2.0, the speed grade `hzc_1200` at 1.2 GHz, signed
-off.** Run 124 is one `make release-2.0 RECORD=--record` at eight threads
-from a clean checkout of commit b4ec6b4: it built release 1.0 to its pins
-for `frozen`, then the grade to GDS and its views, and sign-off of
-`hzc_1200` said SIGNOFF PASS (30 checks passed, lock compared) with every
-own check on the grade's database passed. Its record is in
-`runs/signoff.csv` (commit 4c489c8), and `signoff run
-signoff/hzc_1200.toml --release` (`make release-grade`) then passed on the
-same build with nothing open. Every release 2.0 figure below is from run
-124.
+**Status: releases 1.2 and 2.1, ECO 2 on releases 1.1 and 2.0, signed
+off.** Run 128 is one `make release-1.2 RECORD=--record` and run 129 one
+`make release-2.1 RECORD=--record`, each at eight threads from a clean
+checkout of commit 9721a7f, side by side. Release 1.2 rebuilt release 1.0
+and ECO 1 to release 1.1's routed database, then made ECO 2 on it, and
+sign-off of `hzc_eco2` said SIGNOFF PASS (30 checks passed, lock compared)
+with every own check on its database passed. Release 2.1 rebuilt release
+1.0 to its pins and the grade to release 2.0's routed database, then made
+ECO 2 on it, and sign-off of `hzc_1200_eco2` said SIGNOFF PASS (30 passed)
+with every own check passed. Their records are in `runs/signoff.csv`
+(commit c0c6289), and `make release-eco2` and `make LEVEL=hzc_1200
+release-eco2` (`--release`) then passed on the two builds with nothing
+open (31 checks passed each).
+The figures of releases 1.2 and 2.1 below are from runs 128 and 129.
+
+**Release 2.0, signed off.** Run 124 is one `make release-2.0
+RECORD=--record` at eight threads from a clean checkout of commit b4ec6b4:
+sign-off of `hzc_1200` said SIGNOFF PASS (30 checks passed, lock
+compared) with every own check on the grade's database passed. Its record
+is in `runs/signoff.csv` (commit 4c489c8), and `make release-grade`
+(`--release`) then passed on the same build with nothing open.
 
 **Release 1.1, signed off.** Run 117 is one `make release-1.1
 RECORD=--record` at eight threads from a clean checkout of commit 7877290:
 release 1.0 rebuilt and said SIGNOFF PASS with every own check passed,
 then ECO 1 on its routed database said SIGNOFF PASS for `hzc_eco1` with
 every own check passed. The record is in `runs/signoff.csv` (commit
-436044e), and both `--release` runs passed on that build. Run 125 is
-`make release-1.1` again, at eight threads from a clean checkout of
-b4ec6b4, with the grade's changes to the shared scripts: both levels said
-SIGNOFF PASS with their records compared, every own check passed, and
-both routed databases are byte for byte those of run 117.
-`make release` and `make release-eco1` (`--release`) passed on that build
-as well.
+436044e), and both `--release` runs passed on that build. Run 125 rebuilt
+both at b4ec6b4 and run 126 at c5c00e8, each with the same databases or
+views byte for byte.
 
 **Release 1.0, signed off.** Run 112 is one `make signoff` at eight
 threads from a clean checkout of commit 3b284bf: sign-off said SIGNOFF
@@ -42,6 +49,107 @@ own check passed in the same invocation. Its figures are the record in
 `runs/signoff.csv` (commit f46cd59), and `signoff run signoff/hzc.toml
 --release` then passed on the same build with nothing open (`make
 release`).
+
+## Releases 1.2 and 2.1
+
+Releases 1.2 and 2.1 are ECO 2 (ECO 2 of hzc), made on the routed
+databases of release 1.1 and of release 2.0. A write of `SURVIVOR_LIMIT`
+that the core took just before a core reset reached its logic could be
+acknowledged after the reset with the limit back at 1,024; the grade's
+0.833 ns clock hit it at the minimum reset, and release 1.1 where the
+acknowledge synchronizer resolved one edge late. Now an acknowledge that
+comes after the core logic has left reset always has the new value in
+effect (Interface of hzc, Resets, as `eco2/spec.patch` gives it):
+
+* RTL (`eco2/rtl.patch`): a write's request to the core stays high until
+  the `clk_reg` edge at which `reg_ack` is sampled, and the core reset
+  leaves the limit alone while a write's transfer is open. No flip-flop
+  is added; reads keep their timing, and a request in the cycle after a
+  limit write's acknowledge may take eight `clk_reg` cycles.
+* A power-on rule, which every release with `SURVIVOR_LIMIT` needs:
+  `rst_core_n` stays low until six rising `clk_reg` edges have sampled
+  `rst_reg_n` low (Design review of hzc, ECO 2 review, F1 and F2).
+* Tests that fail without the RTL patch: the bench's sweep of the reset
+  pin over a limit write at the minimum reset at 0.909 and 0.833 ns, with
+  acknowledge times taken at the edge at which a driver samples `reg_ack`
+  (`eco2/bench.patch`); a white-box bench with the acknowledge
+  synchronizer one edge late (`tests/eco2`); a formal model of the
+  crossing (`tests/eco2_formal`, `make eco2-formal`).
+* Layout: ECO 1's cone patch and ECO stage on each routed database, with
+  the setup repair at sign-off's margin (`eco2/eco2.mk`), signed off with
+  `signoff/hzc_eco2.toml` and `signoff/hzc_1200_eco2.toml`, which include
+  the same locked limits and hold ports, pins, outline, placement and clock
+  tree to the start database (`frozen`).
+* The specification's corrections of the bins, `STATUS`, the counts, the
+  acknowledge times and the reset window (Interface of hzc), in the base
+  document and, where a sentence is ECO 1's, in `eco2/spec.patch`.
+
+No ECO or metal-change script became unneeded: ECO 2 starts from release
+1.1's database, which ECO 1 still makes.
+
+## Targets and results of releases 1.2 and 2.1
+
+| target | specification | release 1.2 (run 128) | release 2.1 (run 129) | source |
+|---|---|---|---|---|
+| limit write acknowledged after a core reset | new value in effect | pass at 0.909 and 0.833 ns, synchronizer as built and one edge late | the same | bench `+test=resets`, `tests/eco2`, `make eco2-formal` |
+| power-on rule | proved at six `clk_reg` edges | proved at five, fails at four | the same | `make eco2-formal` |
+| core clock, setup at SS with aging | 0.909 ns (1.2), 0.833 ns (2.1) | +20.7 ps (release 1.1: +21.1) | +3.3 ps (release 2.0: +3.6) | sign-off `slack` |
+| setup at TT and FF | | +125.9, +177.4 ps | +101.1, +142.6 ps | sign-off `slack` |
+| hold at SS, TT, FF | at least 0 | +23.3, +14.4, +10.0 ps | +23.3, +14.3, +10.0 ps | sign-off `slack` |
+| shift setup at SS | 10 ns | +312.7 ps | +369.0 ps | sign-off `slack` |
+| start cells moved | 0 | 0 | 0 | sign-off `goals` |
+| cells added | twice the copied gates (32, 50) | 18 (16 gates, 2 buffers; 9 removed) | 39 (25 gates, 14 buffers; 9 removed) | sign-off `goals`, `frozen` |
+| ports, pins, outline, placement, clock tree | as the start database | no change | no change | sign-off `frozen` |
+| placed cells, cell area | | 56,032, 7,610.6 um2 | 55,042, 7,571.6 um2 | sign-off `placement` |
+| SLVT share | at most 25% | 3.2% | 6.8% | own check |
+| clock skew at SS | 80 ps | 62.8 ps | 61.3 ps | own check |
+| port registers near the mean clock arrival | 5% of the period | 12.0 of 45.5 ps | 12.6 of 41.65 ps | sign-off `clocks` |
+| max transition, data | 80 ps | 71.6 ps | 71.9 ps | sign-off `electrical` |
+| static IR drop | 2% per rail | 1.21%, 1.28% | 1.23%, 1.27% | sign-off `ir` |
+| routing, DRC, LVS, equivalence, gate-level simulation | clean | clean, 24 of 24 | clean, 24 of 24 | sign-off |
+| scan shift | every chain | 8 chains, release 1.1's table | 8 chains, release 2.0's table | own check |
+| abstract, models, hand-off SDCs | as the release below; within 1% or 1 ps | pass; SDCs within 1 ps | pass; SDCs within 1 ps | own checks |
+| power of the workload (TT) | reported | 56.0 mW, leakage 1.28 mW | 60.5 mW, leakage 1.31 mW | sign-off `power` |
+
+## What is closed and what is open in releases 1.2 and 2.1
+
+Closed, with the run that shows it:
+
+* The mend in RTL, bench, specification and integration notes, each as a
+  patch after the released ones or in the shared documents; the bench's
+  sweep, the white-box bench and the formal model each fail without the
+  RTL patch (Design review of hzc, ECO 2 review; run 127).
+* The power-on rule, found by the formal model and proved at five edges
+  (finding F1, new with the mend, and F2, in releases 1.1 and 2.0 too).
+* The clock tree section of the settings now names what `flow/clock.tcl`
+  uses; releases 1.0, 1.1 and 2.0 rebuilt with it to the same views byte
+  for byte (run 126).
+* Sign-off of `hzc_eco2` and `hzc_1200_eco2` with every check, every own
+  check, the records and the `--release` runs (runs 128 and 129).
+* CI (`HOME= bash .ci/run` on a fresh clone of b4f3d52) ran both levels'
+  ECO 2 bench and white-box bench and the formal check, and passed.
+
+Open, and weaknesses:
+
+* A request that starts in the cycle after a limit write's acknowledge
+  may take eight `clk_reg` cycles where the acknowledge synchronizer
+  resolves late; the interface now says so. With the synchronizers as
+  built every request took at most six in the bench.
+* The bench's rule 4 (a write not yet taken when the core logic enters
+  reset waits for it) is checked only for requests first sampled after the
+  core logic entered reset, since the take is not seen at the ports.
+* The power-on rule asks the integrator for six `clk_reg` edges of
+  `rst_reg_n` before `rst_core_n` rises. No RTL change could remove it,
+  since no flip-flop has a reset other than its domain's synchronous one.
+* No mutant of sign-off's draw falls on ECO 2's lines. The bench's sweep
+  fails on each half of the mend undone alone (the limit's exemption, or
+  the write's longer request), at both levels, and the white-box bench
+  and the formal model fail on the sources without the mend.
+* `tests/eco2/run.sh` repeats the run-time model set-up of the white-box
+  bench's and the reset check's scripts, and `eco2/eco2.mk` repeats the
+  shape of the view and check rules of `eco/eco1.mk` and `grade/grade.mk`
+  (`duplicates`).
+* The open items of releases 1.1 and 2.0 below hold for 1.2 and 2.1.
 
 ## Release 2.0
 
@@ -301,7 +409,7 @@ protocol models.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | bench, coverage and mutants through sign-off, synthesis to global placement, early sign-off, the floorplan check and its bad case, the four-state reset check, the derate check, the set-up script's bad case and the white-box bench; then the same for the speed grade on its sources (bench, coverage, mutants, white-box, reset and grade-script checks, placement, early sign-off, floorplan and derate checks) |
+| `make ci` | bench, coverage and mutants through sign-off, synthesis to global placement, early sign-off, the floorplan check and its bad case, the four-state reset check, the derate check, the set-up script's bad case and the white-box bench; then the same for the speed grade on its sources (bench, coverage, mutants, white-box, reset and grade-script checks, placement, early sign-off, floorplan and derate checks); then ECO 2's bench and white-box bench at both levels and its formal check |
 | `make place` | synthesis, floorplan, power grid, pins, scan and global placement under `build/hzc/` |
 | `make signoff` | from a clean build to GDS and the hand-off views, the whole sign-off run, then every own check and its bad case; fails unless sign-off says SIGNOFF PASS and every own check passes; `RECORD=--record` writes `runs/signoff.csv` |
 | `make release` | on the build that `make signoff` left, once its `runs/signoff.csv` is committed: `signoff run --release`, which passes only with every check passed and nothing open |
@@ -324,6 +432,12 @@ protocol models.
 | `make grade-checks`, `make test-grade` | the own checks on the grade's database, its hand-off SDCs (after its sign-off), the white-box bench and the reset check on its sources; the grade scripts' bad cases |
 | `make signoff-grade`, `make release-grade` | sign-off of the grade's build; `--release` once its record is committed |
 | `make update-grade-views`, `make image-grade` | copies release 2.0's views into `views/release_2.0`; the routed picture in `runs/` |
+| `make release-1.2` | release 1.0 to its views and ECO 1 to its routed database from a clean build, then ECO 2 on it, `hzc_eco2`'s sign-off and every own check on the ECO's database; `RECORD=--record` writes its figures |
+| `make release-2.1` | release 1.0 to its pins, the grade to its routed database from a clean build, then ECO 2 on it, `hzc_1200_eco2`'s sign-off and every own check |
+| `make eco2-views`, `make LEVEL=hzc_1200 eco2-views` | ECO 2 on release 1.1's or release 2.0's database, to the hand-off views in `build/hzc_eco2/handoff` or `build/hzc_1200_eco2/handoff` |
+| `make [LEVEL=hzc_1200] eco2-checks`, `eco2-bench`, `signoff-eco2`, `release-eco2` | the own checks on the ECO's database; the white-box benches, reset and derate checks on its sources; its sign-off; `--release` once its record is committed |
+| `make eco2-formal` | the formal check of the register crossing with ECO 2 |
+| `make [LEVEL=hzc_1200] update-eco2-views`, `update-eco2-frozen`, `image-eco2` | copies the views into `views/release_1.2` or `views/release_2.1`; regenerates the frozen table; the routed picture |
 
 `build/` is a scratch folder. Every result is rebuilt from the committed
 files. The flow runs at eight threads (`THREADS` in the Makefile), the
@@ -339,6 +453,7 @@ the same count.
 * `doc/eco1.rst`: the plan of ECO 1 (`SURVIVOR_LIMIT`).
 * `doc/grade.rst`: the plan of the speed grade `hzc_1200`, with its area
   budget and per-stage slack table.
+* `doc/eco2.rst`: ECO 2, the limit's transfer across a core reset.
 * `doc/integration.rst`: notes for chip integration.
 * `doc/release.rst`: release notes.
 * `runs/`: the run table and a record of each run that decided something.
