@@ -268,13 +268,15 @@ ci:
 	$(GRADE_MAKE) early
 	$(GRADE_MAKE) check-floorplan
 	$(GRADE_MAKE) check-derates
-	$(MAKE) eco2-ci
-	$(GRADE_MAKE) eco2-ci
-	$(MAKE) eco2-formal
+	$(MAKE) eco3-ci
+	$(GRADE_MAKE) eco3-ci
+	$(MAKE) crossing-formal
 
 clean:
 	rm -rf $(BUILD)
 
 include eco/eco1.mk
+include eco/eco_level.mk
 include grade/grade.mk
 include eco2/eco2.mk
+include eco3/eco3.mk

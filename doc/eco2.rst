@@ -44,12 +44,12 @@ RTL change
   synchronized request and the write flag are all high, which is from the
   edge after the core takes the write until it sees the request fall.
 
-No flip-flop is added or removed, and reads keep their timing. A request
-that starts in the cycle after a write's acknowledge waits one cycle longer
-for the crossing to clear. That costs nothing while the synchronizers
-resolve on their first edge, and one cycle where one resolves late, so the
-interface allows eight cycles for such a request and keeps seven for every
-other (Interface of hzc, Registers).
+No flip-flop is added or removed, and reads keep their timing. The longer
+request is also one half of the handshake, so a request that starts in the
+cycle after a write's acknowledge waits for the core to see it fall. ECO 3
+of hzc moves the hold from the request to a synchronizer of ``reg_ack`` in
+releases 1.3 and 2.2, which keep the interface's acknowledge times for
+every request.
 
 Why it holds
 ------------
@@ -97,12 +97,14 @@ The sign-off bench runs on Verilator with no look inside the block, so the
 acknowledge synchronizer resolving one edge late is tried in a white-box
 bench of its own (``tests/eco2``, Icarus): the same sweep at both periods,
 with the synchronizer as built and with a third flop forced in, and reads
-back to back and after each write. The formal model (``tests/eco2_formal``)
-proves the rule for a write acknowledged after the core logic has left
-reset, the power-on outcomes under the rule, and the interface's
-acknowledge times, and reaches a write acknowledged after a core reset by
-a cover. Each of the three fails on the
-sources without the RTL patch.
+back to back and after each write. The formal model of the crossing
+proved the rule for a write acknowledged after the core logic has left
+reset, the power-on outcomes under the rule, and the acknowledge times
+that the interface of releases 1.2 and 2.1 gave, and reached a write
+acknowledged after a core reset by a cover. Each of the three fails on the
+sources without the RTL patch. The formal model in that form runs at
+commit f9a4691 (``make eco2-formal``). It now proves the crossing of ECO 3
+(``tests/crossing_formal``, ECO 3 of hzc).
 
 ECO method
 ----------

@@ -11,9 +11,8 @@ left reset now always means that the new value is in effect. A write's
 request to the core stays high until the edge at which ``reg_ack`` is
 sampled, and the core reset leaves the limit alone while a write's
 transfer is open. No flip-flop, port, pin, scan chain or clock-tree cell
-changes. A request that starts in the cycle after a limit write's
-acknowledge may take eight ``clk_reg`` cycles, and reads keep their timing
-(Interface of hzc, Registers).
+changes, and reads keep their timing. Releases 1.3 and 2.2 take their
+place.
 
 The interface also gains a power-on rule, needed by every release with
 ``SURVIVOR_LIMIT``: ``rst_core_n`` stays low until six rising ``clk_reg``

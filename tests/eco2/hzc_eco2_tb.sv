@@ -1,4 +1,4 @@
-// SURVIVOR_LIMIT writes against a core reset, optionally with a late acknowledge synchronizer
+// SURVIVOR_LIMIT writes against a core reset, and back-to-back request pairs, with late synchronizers
 `timescale 1ns/1ps
 
 module hzc_eco2_tb;
@@ -9,11 +9,22 @@ module hzc_eco2_tb;
     localparam integer PHASES = 2;
     localparam integer RESET_CYCLES = 16;
     localparam integer CORE_ACK_CYCLES = 7;
+    localparam integer LOCAL_ACK_CYCLES = 2;
+    localparam integer KINDS = 13;
+    localparam integer PAIR_PHASES = 8;
+    localparam integer CHAINS = 300;
 
     real         core_period = 0.909;
     real         core_stretch = 0.0;
     reg          late = 1'b0;
+    reg          request_late = 1'b0;
+    reg          port_late = 1'b0;
+    reg          pairs = 1'b0;
     integer      seed = 1;
+    integer      sweep_phases = PHASES;
+    integer      error_limit = 20;
+    string       label = "ECO2";
+    string       late_more = "";
 
     reg          clk_core = 1'b0;
     reg          clk_reg = 1'b0;
@@ -61,9 +72,9 @@ module hzc_eco2_tb;
     task fail(input string message);
         begin
             errors = errors + 1;
-            $display("ECO2 FAIL: %0s (clk_core %.3f ns, late %0d, %0t)", message, core_period, late, $realtime);
-            if (errors >= 20) begin
-                $display("ECO2 FAIL: %0d errors, stopping", errors);
+            $display("%0s FAIL: %0s (clk_core %.3f ns, late %0d%0s, %0t)", label, message, core_period, late, late_more, $realtime);
+            if (errors >= error_limit) begin
+                $display("%0s FAIL: %0d errors, stopping", label, errors);
                 $finish;
             end
         end
@@ -113,6 +124,46 @@ module hzc_eco2_tb;
     always @(negedge clk_reg)
         if (late && dut.u_reg_cdc.acknowledge_seen !== acknowledge_late)
             fail("the acknowledge synchronizer output does not follow the third flop");
+
+    // Late request and port acknowledge
+    // The same model on the core side. Only the mended crossing has a port
+    // acknowledge synchronizer, and tests/eco3/run.sh defines
+    // HZC_PORT_ACKNOWLEDGE_SYNC where the sources contain it.
+    reg request_seen_late = 1'b0;
+
+    always @(posedge clk_core)
+        request_seen_late <= dut.u_reg_cdc.u_request_sync.stage2;
+
+`ifdef HZC_PORT_ACKNOWLEDGE_SYNC
+    reg port_acknowledge_late = 1'b0;
+
+    always @(posedge clk_core)
+        port_acknowledge_late <= dut.u_reg_cdc.u_port_acknowledge_sync.stage2;
+`endif
+
+    initial begin
+        request_late = $test$plusargs("request_late");
+        port_late = $test$plusargs("port_late");
+        if (request_late) begin
+            late_more = {late_more, ", request late"};
+            force dut.u_reg_cdc.request_seen = request_seen_late;
+        end
+        if (port_late) begin
+            late_more = {late_more, ", port acknowledge late"};
+`ifdef HZC_PORT_ACKNOWLEDGE_SYNC
+            force dut.u_reg_cdc.port_acknowledge_seen = port_acknowledge_late;
+`endif
+        end
+    end
+
+    always @(negedge clk_core) begin
+        if (request_late && dut.u_reg_cdc.request_seen !== request_seen_late)
+            fail("the request synchronizer output does not follow the third flop");
+`ifdef HZC_PORT_ACKNOWLEDGE_SYNC
+        if (port_late && dut.u_reg_cdc.port_acknowledge_seen !== port_acknowledge_late)
+            fail("the port acknowledge synchronizer output does not follow the third flop");
+`endif
+    end
 
     // Core reset edges
     // The logic enters reset at the third clk_core edge that samples the pin
@@ -302,8 +353,277 @@ module hzc_eco2_tb;
     reg [10:0] old_limit;
     reg [10:0] new_limit;
 
+    task limit_sweep;
+        begin
+            // Reads back to back, each at another phase
+            repeat (40)
+                read_quiet(8'h03);
+            repeat (40)
+                read_after_write(11'($unsigned($random(seed)) % 2048));
+
+            for (round = 0; round < sweep_phases; round = round + 1) begin
+                phase = (2 * ($unsigned($random(seed)) % $rtoi(cycle * 450.0) + $rtoi(cycle * 25.0)) + 1) / 1000.0;
+                acked_before = 0;
+                acked_in = 0;
+                acked_after = 0;
+                for (step = STEP_FIRST; step <= STEP_LAST; step = step + 1) begin
+                    old_limit = step % 2 ? 11'd12 : 11'd3;
+                    new_limit = step % 2 ? 11'd3 : 11'd12;
+                    access(1'b1, 8'h06, {21'd0, old_limit});
+                    align_core(phase);
+
+                    // The write's request is first sampled four clk_reg cycles on
+                    planned_request = $realtime + 4 * REG_PERIOD;
+                    planned_fall = planned_request + step * REG_PERIOD / 20.0;
+                    fork
+                        begin
+                            repeat (3) @(posedge clk_reg);
+                            #0.5;
+                            access(1'b1, 8'h06, {21'h1FFFFF, new_limit});
+                        end
+                        begin
+                            #(planned_fall - $realtime);
+                            rst_core_n = 1'b0;
+                            #(RESET_CYCLES * cycle);
+                            rst_core_n = 1'b1;
+                        end
+                    join
+                    repeat (4) @(posedge clk_core);
+                    if (request_time < planned_request - 0.001 || request_time > planned_request + 0.001)
+                        fail("write request not sampled at the planned edge");
+
+                    // Rules by the edge at which reg_ack was sampled
+                    ack_write = ack_time;
+                    request_write = request_time;
+                    what = $sformatf("write of %03h after %03h at phase %.3f ns, pin falling %.1f ns from the request",
+                                     new_limit, old_limit, phase, planned_fall - planned_request);
+                    @(posedge clk_reg);
+                    #0.5;
+                    access(1'b0, 8'h06, 32'd0);
+                    if (ack_write < fall_time) begin
+                        acked_before = acked_before + 1;
+                        if (read_data !== 32'h400)
+                            fail($sformatf("%0s, acknowledged before the reset: read %08h, not 400", what, read_data));
+                    end else if (ack_write <= leave_time) begin
+                        acked_in = acked_in + 1;
+                        if (read_data !== 32'h400 && read_data !== {21'd0, new_limit})
+                            fail($sformatf("%0s, acknowledged in the reset: read %08h, not 400 or %03h", what, read_data, new_limit));
+                        if (request_write > enter_time)
+                            fail($sformatf("%0s: requested after the core logic entered reset, acknowledged before it left", what));
+                    end else begin
+                        acked_after = acked_after + 1;
+                        if (read_data !== {21'd0, new_limit})
+                            fail($sformatf("%0s, acknowledged after the reset: read %08h, not %03h", what, read_data, new_limit));
+                        if (request_write <= leave_time && ack_write > leave_time + CORE_ACK_CYCLES * REG_PERIOD)
+                            fail($sformatf("%0s: acknowledged %.3f ns after the core logic left reset", what, ack_write - leave_time));
+                        if (read_data === {21'd0, new_limit})
+                            check_bin(new_limit);
+                    end
+                end
+                $display("clk_core %.3f ns at phase %.3f ns, late %0d%0s: %0d acknowledged before the reset, %0d in it, %0d after",
+                         core_period, phase, late, late_more, acked_before, acked_in, acked_after);
+                if (acked_before == 0 || acked_in == 0 || acked_after == 0)
+                    fail($sformatf("the sweep at phase %.3f ns missed an outcome", phase));
+            end
+
+            $display("core register reads, most back to back: acknowledged at most %0d clk_reg cycles after reg_req", latency_most);
+            $display("read in the cycle after a limit write's acknowledge: at most %0d clk_reg cycles", latency_after_write);
+        end
+    endtask
+
+    // Request pairs
+    // Each kind of request is followed, in the cycle after its acknowledge,
+    // by each kind, at random clk_core phases, and then random chains run the
+    // same way. The core stays idle, so every read has one right value.
+    integer    latency_after [0:KINDS-1];
+    integer    core_least = 99;
+    integer    core_most = 0;
+    integer    local_least = 99;
+    integer    local_most = 0;
+    integer    pair_count = 0;
+    reg [1:0]  control_value = 2'b11;
+    reg [10:0] limit_value = 11'h400;
+    reg        watching = 1'b0;
+    real       pair_phase = 0.0;
+    string     order = "";
+
+    function string kind_name(input integer kind);
+        case (kind)
+            0:       kind_name = "read 00";
+            1:       kind_name = "write 00";
+            2:       kind_name = "read 01";
+            3:       kind_name = "write 01";
+            4:       kind_name = "read 02";
+            5:       kind_name = "read 03";
+            6:       kind_name = "read 04";
+            7:       kind_name = "read 05";
+            8:       kind_name = "read 06";
+            9:       kind_name = "write 06";
+            10:      kind_name = "write 03";
+            11:      kind_name = "read unmapped";
+            default: kind_name = "write unmapped";
+        endcase
+    endfunction
+
+    // CONTROL is written with the value it holds, so culling stays as it is.
+    // An idle core reads STATUS as 4 (block idle) and every count as 0.
+    task request(input integer kind);
+        reg        write;
+        reg [7:0]  address;
+        reg [31:0] data;
+        reg [31:0] expected;
+        reg        core;
+        begin
+            write = kind == 1 || kind == 3 || kind == 9 || kind == 10 || kind == 12;
+            data = $random(seed);
+            expected = 32'd0;
+            case (kind)
+                0, 1:    address = 8'h00;
+                2, 3:    address = 8'h01;
+                4:       address = 8'h02;
+                5, 10:   address = 8'h03;
+                6:       address = 8'h04;
+                7:       address = 8'h05;
+                8, 9:    address = 8'h06;
+                default: address = 8'h07 + $unsigned($random(seed)) % 249;
+            endcase
+            case (kind)
+                0:       expected = 32'h485A4301;
+                2:       expected = {30'd0, control_value};
+                3:       data[1:0] = control_value;
+                4:       expected = 32'd4;
+                8:       expected = {21'd0, limit_value};
+                default: expected = 32'd0;
+            endcase
+            core = kind >= 4 && kind <= 9;
+
+            access(write, address, data);
+            if (kind == 9)
+                limit_value = data[10:0];
+
+            if (core) begin
+                if (latency < core_least)
+                    core_least = latency;
+                if (latency > core_most)
+                    core_most = latency;
+                if (latency > CORE_ACK_CYCLES)
+                    fail($sformatf("%0s%0s acknowledged %0d clk_reg cycles after reg_req, more than seven", kind_name(kind), order, latency));
+            end else begin
+                if (latency < local_least)
+                    local_least = latency;
+                if (latency > local_most)
+                    local_most = latency;
+                if (latency != LOCAL_ACK_CYCLES)
+                    fail($sformatf("%0s (address %02h)%0s acknowledged %0d clk_reg cycles after reg_req, not two", kind_name(kind), address, order, latency));
+            end
+            if (read_data !== expected)
+                fail($sformatf("%0s (address %02h)%0s returned %08h, not %08h", kind_name(kind), address, order, read_data, expected));
+        end
+    endtask
+
+    // The request just made must have started in the cycle after the
+    // previous one's acknowledge
+    task followed(input integer previous, input realtime previous_ack);
+        begin
+            if (request_time < previous_ack + REG_PERIOD - 0.001 || request_time > previous_ack + REG_PERIOD + 0.001)
+                fail($sformatf("request after %0s not started in the cycle after its acknowledge", kind_name(previous)));
+            if (latency > latency_after[previous])
+                latency_after[previous] = latency;
+        end
+    endtask
+
+    // Six idle cycles let the crossing settle before the clock is moved
+    task settle_and_align;
+        begin
+            repeat (6) @(posedge clk_reg);
+            pair_phase = (2 * ($unsigned($random(seed)) % $rtoi(cycle * 500.0)) + 1) / 1000.0;
+            align_core(pair_phase);
+            #0.5;
+            order = $sformatf(" from idle (phase %.3f ns)", pair_phase);
+        end
+    endtask
+
+    task next_order(input integer previous);
+        order = $sformatf(" right after %0s (phase %.3f ns)", kind_name(previous), pair_phase);
+    endtask
+
+    task pair_test;
+        integer  first;
+        integer  second;
+        integer  kind;
+        integer  chain;
+        integer  length;
+        integer  k;
+        realtime first_ack;
+        string   most;
+        begin
+            for (kind = 0; kind < KINDS; kind = kind + 1)
+                latency_after[kind] = 0;
+            error_limit = 1000;
+            watching = 1'b1;
+
+            for (first = 0; first < KINDS; first = first + 1)
+                for (second = 0; second < KINDS; second = second + 1)
+                    for (k = 0; k < PAIR_PHASES; k = k + 1) begin
+                        settle_and_align;
+                        request(first);
+                        first_ack = ack_time;
+                        next_order(first);
+                        request(second);
+                        followed(first, first_ack);
+                        pair_count = pair_count + 1;
+                    end
+
+            // Chains of three to eight
+            for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+                settle_and_align;
+                length = 3 + $unsigned($random(seed)) % 6;
+                first = $unsigned($random(seed)) % KINDS;
+                request(first);
+                for (k = 1; k < length; k = k + 1) begin
+                    first_ack = ack_time;
+                    second = $unsigned($random(seed)) % KINDS;
+                    next_order(first);
+                    request(second);
+                    followed(first, first_ack);
+                    first = second;
+                end
+            end
+
+            most = "";
+            for (kind = 0; kind < KINDS; kind = kind + 1)
+                most = {most, kind == 0 ? "" : ", ", $sformatf("%0s %0d", kind_name(kind), latency_after[kind])};
+            $display("pairs at clk_core %.3f ns, late %0d%0s: %0d pairs and %0d chains, core requests %0d to %0d cycles, others %0d to %0d",
+                     core_period, late, late_more, pair_count, CHAINS, core_least, core_most, local_least, local_most);
+            $display("pairs at clk_core %.3f ns, late %0d%0s: most cycles after %0s",
+                     core_period, late, late_more, most);
+        end
+    endtask
+
+    // Acknowledge pulse and read data outside it
+    reg acknowledge_before = 1'b0;
+
+    always @(posedge clk_reg) begin
+        if (watching) begin
+            if (reg_ack === 1'b1 && acknowledge_before)
+                fail("reg_ack high in two cycles in a row");
+            if (reg_ack === 1'b1 && reg_req !== 1'b1)
+                fail("reg_ack high with no request open");
+            if (reg_ack !== 1'b1 && reg_rdata !== 32'd0)
+                fail($sformatf("reg_rdata %08h outside the acknowledge cycle", reg_rdata));
+        end
+        acknowledge_before = reg_ack === 1'b1;
+    end
+
     initial begin
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("phases=%d", sweep_phases));
+        void'($value$plusargs("label=%s", label));
+        pairs = $test$plusargs("pairs");
+`ifndef HZC_PORT_ACKNOWLEDGE_SYNC
+        if ($test$plusargs("port_late"))
+            fail("+port_late asked for, but the crossing has no port acknowledge synchronizer");
+`endif
         repeat (6) @(posedge clk_reg);
         rst_reg_n = 1'b1;
         repeat (20) @(posedge clk_core);
@@ -311,91 +631,23 @@ module hzc_eco2_tb;
         repeat (20) @(posedge clk_core);
         cycle = 2.0 * core_half(core_period);
 
-        // Reads back to back, each at another phase
         @(posedge clk_reg);
         #0.5;
-        repeat (40)
-            read_quiet(8'h03);
-        repeat (40)
-            read_after_write(11'($unsigned($random(seed)) % 2048));
-
-        for (round = 0; round < PHASES; round = round + 1) begin
-            phase = (2 * ($unsigned($random(seed)) % $rtoi(cycle * 450.0) + $rtoi(cycle * 25.0)) + 1) / 1000.0;
-            acked_before = 0;
-            acked_in = 0;
-            acked_after = 0;
-            for (step = STEP_FIRST; step <= STEP_LAST; step = step + 1) begin
-                old_limit = step % 2 ? 11'd12 : 11'd3;
-                new_limit = step % 2 ? 11'd3 : 11'd12;
-                access(1'b1, 8'h06, {21'd0, old_limit});
-                align_core(phase);
-
-                // The write's request is first sampled four clk_reg cycles on
-                planned_request = $realtime + 4 * REG_PERIOD;
-                planned_fall = planned_request + step * REG_PERIOD / 20.0;
-                fork
-                    begin
-                        repeat (3) @(posedge clk_reg);
-                        #0.5;
-                        access(1'b1, 8'h06, {21'h1FFFFF, new_limit});
-                    end
-                    begin
-                        #(planned_fall - $realtime);
-                        rst_core_n = 1'b0;
-                        #(RESET_CYCLES * cycle);
-                        rst_core_n = 1'b1;
-                    end
-                join
-                repeat (4) @(posedge clk_core);
-                if (request_time < planned_request - 0.001 || request_time > planned_request + 0.001)
-                    fail("write request not sampled at the planned edge");
-
-                // Rules by the edge at which reg_ack was sampled
-                ack_write = ack_time;
-                request_write = request_time;
-                what = $sformatf("write of %03h after %03h at phase %.3f ns, pin falling %.1f ns from the request",
-                                 new_limit, old_limit, phase, planned_fall - planned_request);
-                @(posedge clk_reg);
-                #0.5;
-                access(1'b0, 8'h06, 32'd0);
-                if (ack_write < fall_time) begin
-                    acked_before = acked_before + 1;
-                    if (read_data !== 32'h400)
-                        fail($sformatf("%0s, acknowledged before the reset: read %08h, not 400", what, read_data));
-                end else if (ack_write <= leave_time) begin
-                    acked_in = acked_in + 1;
-                    if (read_data !== 32'h400 && read_data !== {21'd0, new_limit})
-                        fail($sformatf("%0s, acknowledged in the reset: read %08h, not 400 or %03h", what, read_data, new_limit));
-                    if (request_write > enter_time)
-                        fail($sformatf("%0s: requested after the core logic entered reset, acknowledged before it left", what));
-                end else begin
-                    acked_after = acked_after + 1;
-                    if (read_data !== {21'd0, new_limit})
-                        fail($sformatf("%0s, acknowledged after the reset: read %08h, not %03h", what, read_data, new_limit));
-                    if (request_write <= leave_time && ack_write > leave_time + CORE_ACK_CYCLES * REG_PERIOD)
-                        fail($sformatf("%0s: acknowledged %.3f ns after the core logic left reset", what, ack_write - leave_time));
-                    if (read_data === {21'd0, new_limit})
-                        check_bin(new_limit);
-                end
-            end
-            $display("clk_core %.3f ns at phase %.3f ns, late %0d: %0d acknowledged before the reset, %0d in it, %0d after",
-                     core_period, phase, late, acked_before, acked_in, acked_after);
-            if (acked_before == 0 || acked_in == 0 || acked_after == 0)
-                fail($sformatf("the sweep at phase %.3f ns missed an outcome", phase));
-        end
-
-        $display("core register reads, most back to back: acknowledged at most %0d clk_reg cycles after reg_req", latency_most);
-        $display("read in the cycle after a limit write's acknowledge: at most %0d clk_reg cycles", latency_after_write);
-        if (errors == 0)
-            $display("ECO2 PASS");
+        if (pairs)
+            pair_test;
         else
-            $display("ECO2 FAIL: %0d errors", errors);
+            limit_sweep;
+
+        if (errors == 0)
+            $display("%0s PASS", label);
+        else
+            $display("%0s FAIL: %0d errors", label, errors);
         $finish;
     end
 
     initial begin
         #2000000;
-        $display("ECO2 FAIL: watchdog");
+        $display("%0s FAIL: watchdog", label);
         $finish;
     end
 

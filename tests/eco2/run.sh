@@ -6,42 +6,16 @@ sources=${1:-${ECO2_SOURCES:-}}
 out=${ECO2_OUT:-$root/build/eco2_whitebox}
 [ -n "$sources" ] || { echo "eco2: name the patched source folder (rtl/ and design.json)"; exit 1; }
 [ -f "$sources/design.json" ] || { echo "eco2: $sources/design.json not found"; exit 1; }
-platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog
 for tool in iverilog vvp python3 timeout; do
     command -v "$tool" > /dev/null || { echo "eco2: $tool not found"; exit 1; }
 done
 rm -rf "$out"
-mkdir -p "$out/models"
+mkdir -p "$out"
 
-# Run-time models as the white-box bench has them: the kit's fakeram with a
-# plain write in place of its OR, and a clock-gate cell whose latch starts closed
-for macro in fakeram_256x128 fakeram_256x64 fakeram7_256x32; do
-    [ -f "$platform/$macro.v" ] || { echo "eco2: $platform/$macro.v not found"; exit 1; }
-    sed -E -e 's/<= *\(wd_in\) *\| *\(mem\[addr_in\]\) *;/<= wd_in;/' -e '/^\s*specify/,/endspecify/d' \
-        "$platform/$macro.v" > "$out/models/$macro.v"
-    grep -q '<= wd_in;' "$out/models/$macro.v" || { echo "eco2: the write of $macro.v was not replaced"; exit 1; }
-done
-cat > "$out/models/icg.v" <<'MODEL'
-module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
-    reg enable_latch = 1'b0;
-    always @(CLK or ENA or SE)
-        if (!CLK)
-            enable_latch <= ENA | SE;
-    assign GCLK = CLK & enable_latch;
-endmodule
-MODEL
-
-# RTL files as design.json names them: in the source folder, or else from
-# the project's root, as make's copies name them
-python3 - "$root" "$sources" > "$out/files.txt" <<'NAMES'
-import json, os, sys
-root, sources = sys.argv[1], os.path.abspath(sys.argv[2])
-for name in json.load(open(os.path.join(sources, "design.json")))["files"]:
-    found = [path for path in (os.path.join(sources, name), os.path.join(root, name)) if os.path.isfile(path)]
-    if not found:
-        sys.exit(f"eco2: {name} not found")
-    print(found[0])
-NAMES
+# Run-time models and the design's files
+source "$root/scripts/sim_models.sh"
+write_sim_models "$out/models" || { echo "eco2: the run-time models were not written"; exit 1; }
+design_files "$root" "$sources" > "$out/files.txt" || { echo "eco2: the design's files are not all there"; exit 1; }
 mapfile -t files < "$out/files.txt"
 
 if ! iverilog -g2012 -o "$out/bench.vvp" -s hzc_eco2_tb "$root/tests/eco2/hzc_eco2_tb.sv" \

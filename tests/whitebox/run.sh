@@ -3,30 +3,14 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${WHITEBOX_OUT:-$root/build/whitebox}
-platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog
 for tool in iverilog vvp python3 timeout; do
     command -v "$tool" > /dev/null || { echo "whitebox: $tool not found"; exit 1; }
 done
 rm -rf "$out/models" "$out/rtl" "$out"/mutant*
-mkdir -p "$out/models"
 
-# Run-time models, as for make xcheck: the kit's fakeram with a plain write
-# in place of its OR, and a clock-gate cell whose latch starts closed
-for macro in fakeram_256x128 fakeram_256x64 fakeram7_256x32; do
-    test -f "$platform/$macro.v"
-    sed -E -e 's/<= *\(wd_in\) *\| *\(mem\[addr_in\]\) *;/<= wd_in;/' -e '/^\s*specify/,/endspecify/d' \
-        "$platform/$macro.v" > "$out/models/$macro.v"
-    grep -q '<= wd_in;' "$out/models/$macro.v"
-done
-cat > "$out/models/icg.v" <<'MODEL'
-module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
-    reg enable_latch = 1'b0;
-    always @(CLK or ENA or SE)
-        if (!CLK)
-            enable_latch <= ENA | SE;
-    assign GCLK = CLK & enable_latch;
-endmodule
-MODEL
+# Run-time models
+source "$root/scripts/sim_models.sh"
+write_sim_models "$out/models"
 
 # WHITEBOX_SOURCES names another source folder (rtl/ and design.json), such
 # as the speed grade's patched copy, from the project's root.

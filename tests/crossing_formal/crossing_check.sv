@@ -283,6 +283,29 @@ module crossing_check;
         cover(survived & acknowledge_taken & !core_reset_before);
 `endif
 
+`ifdef CHECK_BEFORE_FALL
+    // A core reset whose pin falls while the core logic is out of reset and
+    // no limit write is requested leaves 1,024 as the core logic leaves reset.
+    reg new_value_written = 1'b0;
+    reg core_pin_high_before = 1'b0;
+    reg quiet_fall = 1'b0;
+
+    always @($global_clock) begin
+        if (acknowledge_taken & wdata_before != 11'd1024)
+            new_value_written <= 1'b1;
+        core_pin_high_before <= rst_core_n;
+        if (core_pin_high_before & !rst_core_n)
+            quiet_fall <= !limit_write & !core_reset;
+    end
+
+    always @(*)
+        if (core_pin_risen & core_reset_before & !core_reset & quiet_fall)
+            assert(survivor_limit == 11'd1024);
+
+    always @(*)
+        cover(core_pin_risen & core_reset_before & !core_reset & quiet_fall & new_value_written);
+`endif
+
 `ifdef CHECK_POWER_UP
     // With no write of the limit requested yet, the limit is 1,024 as the
     // core logic leaves its power-on reset, and stays so.
@@ -312,8 +335,7 @@ module crossing_check;
 
 `ifdef CHECK_LATENCY
     // Acknowledge times, in clk_reg cycles from the cycle in which reg_req
-    // rises: 2 for a register on clk_reg, at most 7 for a core register, or
-    // 8 for one that starts in the cycle after a limit write's acknowledge.
+    // rises: 2 for a register on clk_reg and at most 7 for a core register.
     // A register reset restarts the count, and so does a core reset for a
     // write of the limit.
     reg core_reset_in_cycle = 1'b0;
@@ -325,21 +347,17 @@ module crossing_check;
     wire restart = reg_reset | reg_reset_early | (limit_write & (core_reset_in_cycle | core_reset));
 
     reg [3:0] waited = 4'd0;
-    reg       after_limit_write = 1'b0;
 
     always @(posedge clk_reg) begin
         if (!reg_req | reg_ack | restart)
             waited <= 4'd0;
         else if (waited != 4'd15)
             waited <= waited + 4'd1;
-
-        if (!reg_req | reg_ack)
-            after_limit_write <= reg_ack & limit_write;
     end
 
     always @(*) begin
         if (reg_req & core_request)
-            assert(waited <= 4'd7 + {3'd0, after_limit_write});
+            assert(waited <= 4'd7);
         if (reg_req & !core_request)
             assert(waited <= 4'd2);
     end
