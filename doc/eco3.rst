@@ -118,6 +118,6 @@ and add ``u_reg_cdc.u_port_acknowledge_sync.stage1`` and ``stage2`` and
 ``signoff/hzc_eco3.toml`` and ``signoff/hzc_1200_eco3.toml`` include the
 locked limits of ``hzc`` and of ``hzc_1200``, list ``reg_ack`` as a
 synchronizer source, hold ports, pins, pin order, outline, placement and
-clock tree to the start database, with the removed start gates and the two
+clock tree to the start database, with the removed start gates and the three
 new flip-flops named in the generated frozen table, and bound the added
 cells at twice the patch's cells.

@@ -157,9 +157,9 @@ driver writes it again once the reset has ended (``prim_ready`` high again
 is a safe sign). A write of it is the one request that waits for a core
 reset to end.
 
-In releases 1.2 and 2.1 (ECO 2 of hzc), an acknowledge of that write that
-comes after the core logic has left reset always means that the new value
-is in effect. A write whose acknowledge comes after ``rst_core_n`` falls
+In releases 1.2, 1.3, 2.1 and 2.2 (ECO 2 and ECO 3 of hzc), an acknowledge
+of that write that comes after the core logic has left reset always means
+that the new value is in effect. A write whose acknowledge comes after ``rst_core_n`` falls
 and before the core logic leaves reset leaves 1,024 or the new value, so a
 driver that saw ``prim_ready`` fall while its write was open writes it
 again after the reset. In releases 1.1 and 2.0 a write taken just before a
@@ -396,3 +396,23 @@ are those of release 1.1 and release 2.0. The chain tables are in
 The workload power at TT is that of the release below: 56.0 mW at
 0.909 ns for release 1.2 and 60.5 mW at 0.833 ns for release 2.1, with
 leakage of 1.28 and 1.31 mW (runs 128 and 129).
+
+Views of releases 1.3 and 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is ECO 3 on release 1.2's database and release 2.2 ECO 3 on
+release 2.1's. Their hand-offs (``make eco3-views`` and ``make
+LEVEL=hzc_1200 eco3-views``, into ``build/hzc_eco3/handoff`` and
+``build/hzc_1200_eco3/handoff``; committed copies in ``views/release_1.3``
+and ``views/release_2.2``) have the same files as the release below each,
+checked in the same way (``make eco3-checks``). The pins, the outline and
+the clock tree's start cells are those of release 1.2 and release 2.1.
+
+ECO 3 adds three flops on ``clk_core``, and all three join chain 2. In
+release 1.3 chain 2 holds 1,170 flops and in release 2.2 1,150, and in
+both it no longer inverts the shifted data (an even count of
+inversions). The other chains are as in the release below. The test
+program takes chain 2's length and parity from the ECO's chain table
+(``build/hzc_eco3/reports/scan_chains.txt`` and
+``build/hzc_1200_eco3/reports/scan_chains.txt``).
+

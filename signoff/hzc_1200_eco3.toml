@@ -21,17 +21,17 @@ gds = "$build/final.gds"
 # signoff/hzc_1200_eco3.frozen.toml keeps ports, pins, pin order, outline,
 # placement and clock tree against release 2.1's database, names each start
 # gate that the patch removed and the three flops that it added to the
-# clock tree. No start cell may move. The patch is 10 gates and 3 flops
+# clock tree. No start cell may move. The patch is 9 gates and 3 flops
 # (from eco/cone_patch.py on release 2.1's database); the repair may add
 # at most one cell for each of them, for the slew of the new nets and the
-# hold of the new paths, so 26 cells in all.
+# hold of the new paths, so 24 cells in all.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 26
+max = 24
 
 # committed hand-off views of release 2.2
 [[rebuilt]]
