@@ -1,6 +1,30 @@
 Release notes of hzc
 ====================
 
+Releases 1.3 and 2.2
+--------------------
+
+Releases 1.3 and 2.2 are ECO 3 on the routed databases of release 1.2
+and of release 2.1 (ECO 3 of hzc). Every read of a core register and every
+write of ``SURVIVOR_LIMIT`` is again acknowledged within seven ``clk_reg``
+cycles, a request that starts in the cycle after a limit write's
+acknowledge included, with any synchronizer of the crossing one edge
+late. A limit write keeps the outcomes of the Resets table that releases
+1.2 and 2.1 gave it, and the power-on rule stays. The core now learns of
+the port's acknowledge through a synchronizer of ``reg_ack`` rather than
+through a longer request. Three flip-flops are added on ``clk_core`` and
+join scan chain 2, which grows by three and no longer inverts (Integration
+of hzc, Views of releases 1.3 and 2.2). Ports, pins, outline and
+the start cells are unchanged.
+
+Run 130 built both on the routed databases of releases 1.2 and 2.1 at
+eight threads, and sign-off of ``hzc_eco3`` and ``hzc_1200_eco3`` passed
+every check but ``record``, which needs a clean run's row. Setup at SS
+with aging is +21.0 ps for release 1.3 and +3.3 ps for release 2.2, hold
++10.0 ps at FF for both, and ECO 3 added 22 and 17 cells. The clean runs
+that record them (runs 131 and 132) are running, and until their records
+are in, releases 1.3 and 2.2 are not signed off.
+
 Releases 1.2 and 2.1
 --------------------
 

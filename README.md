@@ -9,10 +9,19 @@ Verilog for ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as one flat, L-shaped hard
 block of W = 225 um with nine SRAM macros and 16 tile lanes, and as the
 speed grade `hzc_1200` of the same function and outline at 1.2 GHz.
 
-![release 2.1, the speed grade with ECO 2, routed with its signal wires and M9 straps; ECO 2's cells in red by the register port](runs/hzc_1200_eco2_route.png)
+![release 2.2, the speed grade with ECO 3, routed with its signal wires and M9 straps; ECO 3's cells in red by the register port](runs/hzc_1200_eco3_route.png)
 
-**Status: releases 1.2 and 2.1, ECO 2 on releases 1.1 and 2.0, signed
-off.** Run 128 is one `make release-1.2 RECORD=--record` and run 129 one
+**Status: releases 1.3 and 2.2, ECO 3 on releases 1.2 and 2.1, built;
+sign-off records running.** Run 130 built ECO 3 on the
+routed databases of releases 1.2 and 2.1 at eight threads, and sign-off
+of `hzc_eco3` and `hzc_1200_eco3` passed every check but `record`, for
+which no row exists yet (30 passed each). Runs 131 and 132, one `make
+release-1.3 RECORD=--record` and one `make release-2.2 RECORD=--record`
+from clean checkouts of commit f4f1382, are running; until their records
+land, releases 1.3 and 2.2 are not signed off. The figures of releases
+1.3 and 2.2 below are from run 130.
+
+**Releases 1.2 and 2.1, ECO 2 on releases 1.1 and 2.0, signed off.** Run 128 is one `make release-1.2 RECORD=--record` and run 129 one
 `make release-2.1 RECORD=--record`, each at eight threads from a clean
 checkout of commit 9721a7f, side by side. Release 1.2 rebuilt release 1.0
 and ECO 1 to release 1.1's routed database, then made ECO 2 on it, and
@@ -50,6 +59,113 @@ own check passed in the same invocation. Its figures are the record in
 --release` then passed on the same build with nothing open (`make
 release`).
 
+## Releases 1.3 and 2.2
+
+Releases 1.3 and 2.2 are ECO 3 (ECO 3 of hzc), made on the routed
+databases of release 1.2 and of release 2.1. ECO 2 had kept a limit
+write's request high until the edge at which `reg_ack` is sampled, and a
+request that started in the cycle after that acknowledge then took eight
+`clk_reg` cycles where the acknowledge synchronizer resolved one edge late.
+Now every read of a core register and every write of `SURVIVOR_LIMIT` is
+acknowledged within seven `clk_reg` cycles, whatever the request before and
+with any synchronizer of the crossing one edge late, and ECO 2's rule for a
+limit write across a core reset holds as before (Interface of hzc,
+Registers and Resets, as `eco3/spec.patch` leaves them):
+
+* RTL (`eco3/rtl.patch`): a write's request falls with a read's again, and
+  the core keeps the limit through a core reset while the write flag is
+  high and its acknowledge, that acknowledge one cycle delayed, or
+  `reg_ack` through a new two-flop synchronizer is high. Three flip-flops
+  are added on `clk_core` and join scan chain 2.
+* The acknowledge times are release 1.1's: six cycles with the
+  synchronizers resolving on their first edge, seven with any of them
+  late, two for a register on `clk_reg`.
+* Tests that fail on release 1.2's sources: request pairs of every kind
+  after every kind, in the cycle after the first's acknowledge, at both
+  core periods with each synchronizer late (`tests/eco3`, white-box, on
+  Icarus), and the formal model's seven-cycle bound (`tests/crossing_formal`,
+  `make crossing-formal`). The formal model also proves the Resets table
+  with `reg_ack`'s wire a core period slower than the request's, which
+  fails without the delayed acknowledge (Design review of hzc, ECO 3
+  review, F1).
+* Layout: the cone patch and two-round ECO stage of ECO 2, from rules that
+  ECO 2 and ECO 3 now share (`eco/eco_level.mk`), signed off with
+  `signoff/hzc_eco3.toml` and `signoff/hzc_1200_eco3.toml`, which include
+  the same locked limits and hold ports, pins, outline, placement and clock
+  tree to the start database.
+
+No script or patch of ECO 2 became unneeded, since ECO 3 starts from
+ECO 2's databases. Releases 1.2 and 2.1 stay as they were released: their
+make targets (`make release-1.2`, `make release-2.1`) and sign-off
+configurations are still in the tree, outside CI, and their records come
+from commit 9721a7f. Their formal check, `make eco2-formal`, runs at
+commit f9a4691; `make crossing-formal` checks ECO 3's crossing in its
+place.
+
+## Targets and results of releases 1.3 and 2.2
+
+| target | specification | release 1.3 (run 130) | release 2.2 (run 130) | source |
+|---|---|---|---|---|
+| acknowledge of a core request, any request before it | within seven `clk_reg` cycles | 6 with the synchronizers as built, 7 with any of them one edge late, at 0.909 and 0.833 ns; 2 for a register on `clk_reg` | the same | `tests/eco3`, `make crossing-formal` |
+| limit write across a core reset | Resets table | pass at 0.909 and 0.833 ns with each synchronizer late, and with `reg_ack`'s wire a core period slower | the same | bench `+test=resets`, `tests/eco2`, `tests/eco3`, `make crossing-formal` |
+| power-on rule | proved at six `clk_reg` edges | proved at five, fails at four | the same | `make crossing-formal` |
+| core clock, setup at SS with aging | 0.909 ns (1.3), 0.833 ns (2.2) | +21.0 ps (release 1.2: +20.7) | +3.3 ps (release 2.1: +3.3) | sign-off `slack` |
+| setup at TT and FF | | +125.3, +177.1 ps | +101.3, +142.6 ps | sign-off `slack` |
+| hold at SS, TT, FF | at least 0 | +23.5, +14.5, +10.0 ps | +23.3, +14.3, +10.0 ps | sign-off `slack` |
+| shift setup at SS | 10 ns | +312.7 ps | +369.1 ps | sign-off `slack` |
+| start cells moved | 0 | 0 | 0 | sign-off `goals` |
+| cells added | twice the patch's cells (26, 24) | 22 (10 gates, 3 flops, 9 buffers; 13 removed) | 17 (9 gates, 3 flops, 5 buffers; 11 removed) | sign-off `goals`, `frozen` |
+| ports, pins, outline, placement, clock tree | as the start database | no change but the three flops' clock pins | the same | sign-off `frozen` |
+| placed cells, cell area | | 56,041, 7,612.0 um2 | 55,048, 7,572.8 um2 | sign-off `placement` |
+| port registers near the mean clock arrival | 5% of the period | 11.9 of 45.5 ps | 12.5 of 41.65 ps | sign-off `clocks` |
+| max transition, data | 80 ps | 71.6 ps | 71.9 ps | sign-off `electrical` |
+| static IR drop | 2% per rail | 1.21%, 1.28% | 1.23%, 1.27% | sign-off `ir` |
+| routing, DRC, LVS, equivalence, gate-level simulation | clean | clean, 24 of 24 | clean, 24 of 24 | sign-off |
+| power of the workload (TT) | reported | 56.0 mW, leakage 1.28 mW | 60.5 mW, leakage 1.31 mW | sign-off `power` |
+
+The own layout checks (SLVT share, clock skew, scan shift, views and
+hand-off SDCs) were not run on run 130's builds; runs 131 and 132 run
+them.
+
+## What is closed and what is open in releases 1.3 and 2.2
+
+Closed, with the run that shows it:
+
+* Every request within seven `clk_reg` cycles after a limit write's
+  acknowledge, with each synchronizer late, at both core periods
+  (`tests/eco3`, `make crossing-formal`; run 130).
+* ECO 2's Resets table, the power-on rule at six edges (proved at five,
+  failing at four), and a reset that meets no write leaving 1,024, also
+  with unequal wires into the two first stages (`make crossing-formal`).
+* The interface gives seven cycles once, for every core request.
+* Sign-off of both levels on run 130's builds, every check but `record`.
+
+Open, and weaknesses:
+
+* The delayed acknowledge covers `reg_ack`'s synchronizer seeing its edge
+  up to two core cycles after the request's: one for a late first stage,
+  one for a wire as slow as the SDC's one-core-period bound allows. The
+  built wires differ by 25 ps (release 1.3) and 11 ps (release 2.2) at SS,
+  but no check bounds their difference.
+* A request to a register on `clk_reg` right after a limit write keeps the
+  write's transfer open for about one `clk_reg` cycle. A core reset of the
+  interface's 16-cycle minimum still leaves 1,024, which the formal model
+  proves, but it is a margin of cycles, not a structural guarantee.
+* The white-box bench delays each synchronizer by exactly one edge for a
+  whole run, and samples eight phases for each pair of request kinds; the
+  formal model lets each edge resolve late or not.
+* No mutant of sign-off's draw falls on ECO 3's new lines; one falls on
+  the line that ECO 3 restored (`read_done`) and is caught. Hand-made
+  forms without the `reg_ack` term or without the core's acknowledge term
+  fail the white-box sweep, and the form without the delayed acknowledge
+  fails the formal model.
+* The power-on rule asks the integrator for six `clk_reg` edges of
+  `rst_reg_n` before `rst_core_n` rises, as in releases 1.2 and 2.1.
+* The comment on the register-to-core crossings in the level's SDCs names
+  only the original crossings; the clock pair's bound covers ECO 3's.
+* The open items of releases 1.2, 2.1 and below hold for 1.3 and 2.2,
+  except the eighth cycle.
+
 ## Releases 1.2 and 2.1
 
 Releases 1.2 and 2.1 are ECO 2 (ECO 2 of hzc), made on the routed
@@ -64,8 +180,8 @@ effect (Interface of hzc, Resets, as `eco2/spec.patch` gives it):
 * RTL (`eco2/rtl.patch`): a write's request to the core stays high until
   the `clk_reg` edge at which `reg_ack` is sampled, and the core reset
   leaves the limit alone while a write's transfer is open. No flip-flop
-  is added; reads keep their timing, and a request in the cycle after a
-  limit write's acknowledge may take eight `clk_reg` cycles.
+  is added, and reads keep their timing. Releases 1.3 and 2.2 move the
+  hold from the request to a synchronizer of `reg_ack`.
 * A power-on rule, which every release with `SURVIVOR_LIMIT` needs:
   `rst_core_n` stays low until six rising `clk_reg` edges have sampled
   `rst_reg_n` low (Design review of hzc, ECO 2 review, F1 and F2).
@@ -74,7 +190,8 @@ effect (Interface of hzc, Resets, as `eco2/spec.patch` gives it):
   acknowledge times taken at the edge at which a driver samples `reg_ack`
   (`eco2/bench.patch`); a white-box bench with the acknowledge
   synchronizer one edge late (`tests/eco2`); a formal model of the
-  crossing (`tests/eco2_formal`, `make eco2-formal`).
+  crossing (`make eco2-formal` at commit f9a4691, now
+  `tests/crossing_formal`).
 * Layout: ECO 1's cone patch and ECO stage on each routed database, with
   the setup repair at sign-off's margin (`eco2/eco2.mk`), signed off with
   `signoff/hzc_eco2.toml` and `signoff/hzc_1200_eco2.toml`, which include
@@ -132,9 +249,8 @@ Closed, with the run that shows it:
 Open, and weaknesses:
 
 * A request that starts in the cycle after a limit write's acknowledge
-  may take eight `clk_reg` cycles where the acknowledge synchronizer
-  resolves late; the interface now says so. With the synchronizers as
-  built every request took at most six in the bench.
+  takes one cycle more than the interface's seven where the acknowledge
+  synchronizer resolves late. Releases 1.3 and 2.2 mend it.
 * The bench's rule 4 (a write not yet taken when the core logic enters
   reset waits for it) is checked only for requests first sampled after the
   core logic entered reset, since the take is not seen at the ports.
@@ -409,7 +525,7 @@ protocol models.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | bench, coverage and mutants through sign-off, synthesis to global placement, early sign-off, the floorplan check and its bad case, the four-state reset check, the derate check, the set-up script's bad case and the white-box bench; then the same for the speed grade on its sources (bench, coverage, mutants, white-box, reset and grade-script checks, placement, early sign-off, floorplan and derate checks); then ECO 2's bench and white-box bench at both levels and its formal check |
+| `make ci` | bench, coverage and mutants through sign-off, synthesis to global placement, early sign-off, the floorplan check and its bad case, the four-state reset check, the derate check, the set-up script's bad case and the white-box bench; then the same for the speed grade on its sources (bench, coverage, mutants, white-box, reset and grade-script checks, placement, early sign-off, floorplan and derate checks); then ECO 3's bench and white-box benches at both levels and the formal check of the register crossing |
 | `make place` | synthesis, floorplan, power grid, pins, scan and global placement under `build/hzc/` |
 | `make signoff` | from a clean build to GDS and the hand-off views, the whole sign-off run, then every own check and its bad case; fails unless sign-off says SIGNOFF PASS and every own check passes; `RECORD=--record` writes `runs/signoff.csv` |
 | `make release` | on the build that `make signoff` left, once its `runs/signoff.csv` is committed: `signoff run --release`, which passes only with every check passed and nothing open |
@@ -436,8 +552,13 @@ protocol models.
 | `make release-2.1` | release 1.0 to its pins, the grade to its routed database from a clean build, then ECO 2 on it, `hzc_1200_eco2`'s sign-off and every own check |
 | `make eco2-views`, `make LEVEL=hzc_1200 eco2-views` | ECO 2 on release 1.1's or release 2.0's database, to the hand-off views in `build/hzc_eco2/handoff` or `build/hzc_1200_eco2/handoff` |
 | `make [LEVEL=hzc_1200] eco2-checks`, `eco2-bench`, `signoff-eco2`, `release-eco2` | the own checks on the ECO's database; the white-box benches, reset and derate checks on its sources; its sign-off; `--release` once its record is committed |
-| `make eco2-formal` | the formal check of the register crossing with ECO 2 |
 | `make [LEVEL=hzc_1200] update-eco2-views`, `update-eco2-frozen`, `image-eco2` | copies the views into `views/release_1.2` or `views/release_2.1`; regenerates the frozen table; the routed picture |
+| `make release-1.3` | release 1.0 to its views, ECO 1 and ECO 2 to their routed databases from a clean build, then ECO 3 on them, `hzc_eco3`'s sign-off and every own check on the ECO's database; `RECORD=--record` writes its figures |
+| `make release-2.2` | release 1.0 to its pins, the grade and ECO 2 to their routed databases from a clean build, then ECO 3 on them, `hzc_1200_eco3`'s sign-off and every own check |
+| `make eco3-views`, `make LEVEL=hzc_1200 eco3-views` | ECO 3 on release 1.2's or release 2.1's database, to the hand-off views in `build/hzc_eco3/handoff` or `build/hzc_1200_eco3/handoff` |
+| `make [LEVEL=hzc_1200] eco3-checks`, `eco3-bench`, `signoff-eco3`, `release-eco3` | the own checks on the ECO's database; the white-box benches, reset and derate checks on its sources; its sign-off; `--release` once its record is committed |
+| `make crossing-formal` | the formal check of the register crossing as ECO 3 leaves it, with ECO 1's and ECO 2's sources as failing references |
+| `make [LEVEL=hzc_1200] update-eco3-views`, `update-eco3-frozen`, `image-eco3` | copies the views into `views/release_1.3` or `views/release_2.2`; regenerates the frozen table; the routed picture |
 
 `build/` is a scratch folder. Every result is rebuilt from the committed
 files. The flow runs at eight threads (`THREADS` in the Makefile), the
@@ -454,6 +575,8 @@ the same count.
 * `doc/grade.rst`: the plan of the speed grade `hzc_1200`, with its area
   budget and per-stage slack table.
 * `doc/eco2.rst`: ECO 2, the limit's transfer across a core reset.
+* `doc/eco3.rst`: ECO 3, the register crossing's acknowledge times with
+  ECO 2's rule kept.
 * `doc/integration.rst`: notes for chip integration.
 * `doc/release.rst`: release notes.
 * `runs/`: the run table and a record of each run that decided something.
