@@ -13,10 +13,9 @@ open, and the transfer must stay open until the port's ``reg_ack`` has been
 sampled (ECO 2 of hzc). ECO 2 told the core by holding a write's request
 high one ``clk_reg`` edge longer than a read's. The request is also one half
 of the four-phase handshake, so the next request had to wait for the core
-to see that later fall and drop its acknowledge. Where the acknowledge
+to see that later fall and drop its acknowledge, and where the acknowledge
 synchronizer resolved one edge late, a request that started in the cycle
-after a limit write's acknowledge took eight ``clk_reg`` cycles, one more
-than the interface allows.
+after a limit write's acknowledge missed the interface's seven cycles.
 
 RTL change
 ----------

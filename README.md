@@ -62,15 +62,12 @@ release`).
 ## Releases 1.3 and 2.2
 
 Releases 1.3 and 2.2 are ECO 3 (ECO 3 of hzc), made on the routed
-databases of release 1.2 and of release 2.1. ECO 2 had kept a limit
-write's request high until the edge at which `reg_ack` is sampled, and a
-request that started in the cycle after that acknowledge then took eight
-`clk_reg` cycles where the acknowledge synchronizer resolved one edge late.
-Now every read of a core register and every write of `SURVIVOR_LIMIT` is
-acknowledged within seven `clk_reg` cycles, whatever the request before and
-with any synchronizer of the crossing one edge late, and ECO 2's rule for a
-limit write across a core reset holds as before (Interface of hzc,
-Registers and Resets, as `eco3/spec.patch` leaves them):
+databases of release 1.2 and of release 2.1. Every read of a core register
+and every write of `SURVIVOR_LIMIT` is acknowledged within seven `clk_reg`
+cycles, whatever the request before and with any synchronizer of the
+crossing one edge late, and ECO 2's rule for a limit write across a core
+reset holds as before (Interface of hzc, Registers and Resets, as
+`eco3/spec.patch` leaves them):
 
 * RTL (`eco3/rtl.patch`): a write's request falls with a read's again, and
   the core keeps the limit through a core reset while the write flag is
@@ -164,7 +161,7 @@ Open, and weaknesses:
 * The comment on the register-to-core crossings in the level's SDCs names
   only the original crossings; the clock pair's bound covers ECO 3's.
 * The open items of releases 1.2, 2.1 and below hold for 1.3 and 2.2,
-  except the eighth cycle.
+  except the missed seven cycles after a limit write.
 
 ## Releases 1.2 and 2.1
 
@@ -249,8 +246,8 @@ Closed, with the run that shows it:
 Open, and weaknesses:
 
 * A request that starts in the cycle after a limit write's acknowledge
-  takes one cycle more than the interface's seven where the acknowledge
-  synchronizer resolves late. Releases 1.3 and 2.2 mend it.
+  misses the interface's seven cycles where the acknowledge synchronizer
+  resolves late. Releases 1.3 and 2.2 mend it.
 * The bench's rule 4 (a write not yet taken when the core logic enters
   reset waits for it) is checked only for requests first sampled after the
   core logic entered reset, since the take is not seen at the ports.
