@@ -86,7 +86,8 @@ Tests on the sources of ECO 3 and, as the failing reference, of ECO 2:
 The formal model's 15 tasks, run once side by side with both builds (15
 minutes at four and then eight jobs), gave every expected verdict but one:
 the cover of a reset without a write after a new value had been written
-(``before_fall_cover``) found no trace within its 150 steps. It is no
-longer in the default list, and ``before_fall_skew``, whose skewed wire
-may also be as fast as the request's, stands for ``before_fall_mended``,
-which took 27 minutes.
+(``before_fall_cover``) found no trace within its 150 steps. Run alone
+with 260 steps it reached the cover at step 164 in 30 minutes, so the task
+now searches 180 steps and runs only when named. ``before_fall_skew``,
+whose skewed wire may also be as fast as the request's, stands in the
+default list for ``before_fall_mended``, which took 27 minutes.
