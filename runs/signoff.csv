@@ -50,6 +50,23 @@ hzc_1200_eco2,setup_slack_ns,0.003278
 hzc_1200_eco2,synth_cells,41281
 hzc_1200_eco2,timed_endpoints,42681
 hzc_1200_eco2,wire_length_um,321849
+hzc_1200_eco3,bench_draws_held_peak,16
+hzc_1200_eco3,bench_s2_pair_cycles,3
+hzc_1200_eco3,bench_test_rate,1
+hzc_1200_eco3,bench_update_rate,0.5
+hzc_1200_eco3,cell_area_um2,7572.82
+hzc_1200_eco3,core_area_um2,36280.5
+hzc_1200_eco3,die_area_um2,37968.8
+hzc_1200_eco3,excepted_endpoints,332
+hzc_1200_eco3,exceptions,21
+hzc_1200_eco3,hold_slack_ns,0.010012
+hzc_1200_eco3,max_delays_ns,4.833
+hzc_1200_eco3,period_ns,0.833
+hzc_1200_eco3,power_mw,60.4878
+hzc_1200_eco3,setup_slack_ns,0.003275
+hzc_1200_eco3,synth_cells,40341
+hzc_1200_eco3,timed_endpoints,42696
+hzc_1200_eco3,wire_length_um,321863
 hzc_eco1,bench_draws_held_peak,16
 hzc_eco1,bench_s2_pair_cycles,3
 hzc_eco1,bench_test_rate,1
@@ -84,3 +101,20 @@ hzc_eco2,setup_slack_ns,0.020654
 hzc_eco2,synth_cells,41363
 hzc_eco2,timed_endpoints,42681
 hzc_eco2,wire_length_um,327730
+hzc_eco3,bench_draws_held_peak,16
+hzc_eco3,bench_s2_pair_cycles,3
+hzc_eco3,bench_test_rate,1
+hzc_eco3,bench_update_rate,0.5
+hzc_eco3,cell_area_um2,7611.98
+hzc_eco3,core_area_um2,36280.5
+hzc_eco3,die_area_um2,37968.8
+hzc_eco3,excepted_endpoints,332
+hzc_eco3,exceptions,21
+hzc_eco3,hold_slack_ns,0.010003
+hzc_eco3,max_delays_ns,4.909
+hzc_eco3,period_ns,0.909
+hzc_eco3,power_mw,56.0086
+hzc_eco3,setup_slack_ns,0.021047
+hzc_eco3,synth_cells,40314
+hzc_eco3,timed_endpoints,42696
+hzc_eco3,wire_length_um,327729

@@ -18,7 +18,7 @@ Runs 105 to 111 are judged like run 101, with sign-off's cell area; run
 110 gives the fill stage's extracted figures before its ECO stopped. Runs
 114 and 115 give the ECO stage's own figures after extraction, at SS for
 setup and either corner for hold. Runs 116 and 117 give sign-off's figures of the
-ECO's build, with sign-off's cell area, and so do runs 127 to 130. Runs 118 to 124 are the speed grade
+ECO's build, with sign-off's cell area, and so do runs 127 to 132. Runs 118 to 124 are the speed grade
 ``hzc_1200`` at 0.833 ns: run 118 is judged at placement with ideal clocks,
 runs 119, 121 and 123 by the ECO stage's own figures after extraction, run
 120 after its tree on placement parasitics, run 122 after its fill, and
@@ -372,6 +372,24 @@ run 124 by sign-off.
    * - 130 ECO 3 first builds
      - ECO 3 on e34a0ba
      - ECO 3 on releases 1.2 and 2.1: sign-off passes but for the record (release 2.2's figures)
+     - +3.3
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 7,573
+   * - 131 release 1.3, clean run
+     - ECO 1, ECO 2 and ECO 3 on f4f1382
+     - ``make release-1.3`` from a clean checkout: ``hzc_eco3`` signed off
+     - +21.0
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 7,612
+   * - 132 release 2.2, clean run
+     - grade, ECO 2 and ECO 3 on f4f1382
+     - ``make release-2.2`` from a clean checkout: ``hzc_1200_eco3`` signed off
      - +3.3
      - 0.0
      - +10.0
