@@ -120,3 +120,31 @@ synchronizer source, hold ports, pins, pin order, outline, placement and
 clock tree to the start database, with the removed start gates and the three
 new flip-flops named in the generated frozen table, and bound the added
 cells at twice the patch's cells.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run 131)
+     - release 2.2 (run 132)
+   * - cells added, removed, moved
+     - 22, 13, 0
+     - 17, 11, 0
+   * - setup at SS with aging, before and after (ps)
+     - +20.7, +21.0
+     - +3.3, +3.3
+   * - hold at FF, before and after (ps)
+     - +10.0, +10.0
+     - +10.0, +10.0
+   * - scan chain 2
+     - 1,170 flops, not inverting
+     - 1,150 flops, not inverting
+   * - sign-off
+     - SIGNOFF PASS, 30 checks; ``--release`` 31
+     - SIGNOFF PASS, 30 checks; ``--release`` 31
+
+Every own check passed on both databases, and the clock tree is that of
+the start but for the three new flops' leaves.

@@ -416,3 +416,7 @@ program takes chain 2's length and parity from the ECO's chain table
 (``build/hzc_eco3/reports/scan_chains.txt`` and
 ``build/hzc_1200_eco3/reports/scan_chains.txt``).
 
+The workload power at TT is that of the release below: 56.0 mW at
+0.909 ns for release 1.3 and 60.5 mW at 0.833 ns for release 2.2, with
+leakage of 1.28 and 1.31 mW (runs 131 and 132).
+

@@ -17,13 +17,17 @@ join scan chain 2, which grows by three and no longer inverts (Integration
 of hzc, Views of releases 1.3 and 2.2). Ports, pins, outline and
 the start cells are unchanged.
 
-Run 130 built both on the routed databases of releases 1.2 and 2.1 at
-eight threads, and sign-off of ``hzc_eco3`` and ``hzc_1200_eco3`` passed
-every check but ``record``, which needs a clean run's row. Setup at SS
-with aging is +21.0 ps for release 1.3 and +3.3 ps for release 2.2, hold
-+10.0 ps at FF for both, and ECO 3 added 22 and 17 cells. The clean runs
-that record them (runs 131 and 132) are running, and until their records
-are in, releases 1.3 and 2.2 are not signed off.
+Both are signed off. Run 131 is one ``make release-1.3 RECORD=--record``
+and run 132 one ``make release-2.2 RECORD=--record``, each at eight
+threads from a clean checkout of commit f4f1382. Sign-off of ``hzc_eco3``
+and of ``hzc_1200_eco3`` said SIGNOFF PASS with every own check on the
+ECO's database passed, and ``frozen`` found no change of ports, pins,
+outline or placement against the start, and of the clock tree none but
+the new flops' clock pins. Setup at SS with aging is +21.0 ps for release
+1.3 and +3.3 ps for release 2.2, and hold +10.0 ps at FF for both. ECO 3
+added 22 and 17 cells and removed 13 and 11. ``--release`` then passed with nothing open
+on both builds (``make release-eco3`` and ``make LEVEL=hzc_1200
+release-eco3``).
 
 Releases 1.2 and 2.1
 --------------------

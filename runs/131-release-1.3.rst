@@ -59,3 +59,10 @@ five models and the shift-model test, and the hand-off SDCs within 1 ps
 of sign-off at every mode and corner. The white-box bench, the ECO 2 and
 ECO 3 white-box benches, the reset check and the derate check passed on
 the ECO's sources and netlist.
+
+``make release-eco3`` (``--release``) then passed on the same build with
+the record compared and nothing open:
+
+.. code-block:: none
+
+   SIGNOFF PASS hzc_eco3: 31 passed; not applicable: antenna, levels, faults

@@ -11,18 +11,25 @@ speed grade `hzc_1200` of the same function and outline at 1.2 GHz.
 
 ![release 2.2, the speed grade with ECO 3, routed with its signal wires and M9 straps; ECO 3's cells in red by the register port](runs/hzc_1200_eco3_route.png)
 
-**Status: releases 1.3 and 2.2, ECO 3 on releases 1.2 and 2.1, built;
-sign-off records running.** Run 130 built ECO 3 on the
-routed databases of releases 1.2 and 2.1 at eight threads, and sign-off
-of `hzc_eco3` and `hzc_1200_eco3` passed every check but `record`, for
-which no row exists yet (30 passed each). Runs 131 and 132, one `make
-release-1.3 RECORD=--record` and one `make release-2.2 RECORD=--record`
-from clean checkouts of commit f4f1382, are running; until their records
-land, releases 1.3 and 2.2 are not signed off. The figures of releases
-1.3 and 2.2 below are from run 130.
+**Status: releases 1.3 and 2.2, ECO 3 on releases 1.2 and 2.1, signed
+off.** Run 131 is one `make release-1.3 RECORD=--record` and run 132 one
+`make release-2.2 RECORD=--record`, each at eight threads from a clean
+checkout of commit f4f1382, side by side. Release 1.3 rebuilt release 1.0,
+ECO 1 and ECO 2 to release 1.2's routed database, then made ECO 3 on it,
+and sign-off of `hzc_eco3` said SIGNOFF PASS (30 checks passed, lock
+compared) with every own check on its database passed. Release 2.2 rebuilt
+release 1.0 to its pins and the grade and ECO 2 to release 2.1's routed
+database, then made ECO 3 on it, and sign-off of `hzc_1200_eco3` said
+SIGNOFF PASS (30 passed) with every own check passed. Their records are in
+`runs/signoff.csv` (commit 43314ba), and `make release-eco3` and `make
+LEVEL=hzc_1200 release-eco3` (`--release`) then passed on the two
+builds with nothing open (31 checks passed each). CI (`HOME= bash .ci/run`, fresh clone) passed on 4519232, the last
+commit that changed code or tests. The figures of releases 1.3 and 2.2
+below are from runs 131 and 132.
 
-**Releases 1.2 and 2.1, ECO 2 on releases 1.1 and 2.0, signed off.** Run 128 is one `make release-1.2 RECORD=--record` and run 129 one
-`make release-2.1 RECORD=--record`, each at eight threads from a clean
+**Releases 1.2 and 2.1, ECO 2 on releases 1.1 and 2.0, signed off.** Run
+128 is one `make release-1.2 RECORD=--record` and run 129 one `make
+release-2.1 RECORD=--record`, each at eight threads from a clean
 checkout of commit 9721a7f, side by side. Release 1.2 rebuilt release 1.0
 and ECO 1 to release 1.1's routed database, then made ECO 2 on it, and
 sign-off of `hzc_eco2` said SIGNOFF PASS (30 checks passed, lock compared)
@@ -32,7 +39,7 @@ ECO 2 on it, and sign-off of `hzc_1200_eco2` said SIGNOFF PASS (30 passed)
 with every own check passed. Their records are in `runs/signoff.csv`
 (commit c0c6289), and `make release-eco2` and `make LEVEL=hzc_1200
 release-eco2` (`--release`) then passed on the two builds with nothing
-open (31 checks passed each).
+open (31 checks passed each). Releases 1.3 and 2.2 replace them.
 The figures of releases 1.2 and 2.1 below are from runs 128 and 129.
 
 **Release 2.0, signed off.** Run 124 is one `make release-2.0
@@ -101,7 +108,7 @@ place.
 
 ## Targets and results of releases 1.3 and 2.2
 
-| target | specification | release 1.3 (run 130) | release 2.2 (run 130) | source |
+| target | specification | release 1.3 (run 131) | release 2.2 (run 132) | source |
 |---|---|---|---|---|
 | acknowledge of a core request, any request before it | within seven `clk_reg` cycles | 6 with the synchronizers as built, 7 with any of them one edge late, at 0.909 and 0.833 ns; 2 for a register on `clk_reg` | the same | `tests/eco3`, `make crossing-formal` |
 | limit write across a core reset | Resets table | pass at 0.909 and 0.833 ns with each synchronizer late, and with `reg_ack`'s wire a core period slower | the same | bench `+test=resets`, `tests/eco2`, `tests/eco3`, `make crossing-formal` |
@@ -114,15 +121,18 @@ place.
 | cells added | twice the patch's cells (26, 24) | 22 (10 gates, 3 flops, 9 buffers; 13 removed) | 17 (9 gates, 3 flops, 5 buffers; 11 removed) | sign-off `goals`, `frozen` |
 | ports, pins, outline, placement, clock tree | as the start database | no change but the three flops' clock pins | the same | sign-off `frozen` |
 | placed cells, cell area | | 56,041, 7,612.0 um2 | 55,048, 7,572.8 um2 | sign-off `placement` |
+| SLVT share | at most 25% | 3.2% | 6.8% | own check |
+| clock skew at SS | 80 ps | 62.8 ps | 61.3 ps | own check |
 | port registers near the mean clock arrival | 5% of the period | 11.9 of 45.5 ps | 12.5 of 41.65 ps | sign-off `clocks` |
 | max transition, data | 80 ps | 71.6 ps | 71.9 ps | sign-off `electrical` |
 | static IR drop | 2% per rail | 1.21%, 1.28% | 1.23%, 1.27% | sign-off `ir` |
 | routing, DRC, LVS, equivalence, gate-level simulation | clean | clean, 24 of 24 | clean, 24 of 24 | sign-off |
+| scan shift | every chain | 8 chains, chain 2 of 1,170 flops | 8 chains, chain 2 of 1,150 flops | own check |
+| abstract, models, hand-off SDCs | as the release below; within 1% or 1 ps | pass; SDCs within 1 ps | pass; SDCs within 1 ps | own checks |
 | power of the workload (TT) | reported | 56.0 mW, leakage 1.28 mW | 60.5 mW, leakage 1.31 mW | sign-off `power` |
 
-The own layout checks (SLVT share, clock skew, scan shift, views and
-hand-off SDCs) were not run on run 130's builds; runs 131 and 132 run
-them.
+Run 130 built the same layouts: runs 131 and 132 gave its routed DEF and
+netlists byte for byte.
 
 ## What is closed and what is open in releases 1.3 and 2.2
 
@@ -135,7 +145,10 @@ Closed, with the run that shows it:
   failing at four), and a reset that meets no write leaving 1,024, also
   with unequal wires into the two first stages (`make crossing-formal`).
 * The interface gives seven cycles once, for every core request.
-* Sign-off of both levels on run 130's builds, every check but `record`.
+* Sign-off of `hzc_eco3` and `hzc_1200_eco3` with every check, every own
+  check, the records and the `--release` runs (runs 131 and 132).
+* CI (`HOME= bash .ci/run` on a fresh clone of 4519232) ran both levels'
+  ECO 3 bench and white-box benches and the formal check, and passed.
 
 Open, and weaknesses:
 
@@ -160,6 +173,11 @@ Open, and weaknesses:
   `rst_reg_n` before `rst_core_n` rises, as in releases 1.2 and 2.1.
 * The comment on the register-to-core crossings in the level's SDCs names
   only the original crossings; the clock pair's bound covers ECO 3's.
+* `tests/eco3/run.sh` repeats the shape of the run-and-verdict loop of
+  `tests/eco2/run.sh`, the formal model's skewed synchronizer repeats its
+  late one, and ECO 2's and ECO 3's CI and bench targets repeat each other
+  (`duplicates`). ECO 2 and ECO 3 share their layout rules
+  (`eco/eco_level.mk`); ECO 1's and the grade's rules still repeat them.
 * The open items of releases 1.2, 2.1 and below hold for 1.3 and 2.2,
   except the missed seven cycles after a limit write.
 
