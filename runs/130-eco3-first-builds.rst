@@ -2,7 +2,7 @@
 ===============================================
 
 ECO 3 (``eco3/rtl.patch``) made on the routed databases of release 1.2 and
-release 2.1 as the session found them in the build folder, at eight
+release 2.1 that the build folder held from commit 9721a7f, at eight
 threads each, side by side (``make eco3-views`` and ``make LEVEL=hzc_1200
 eco3-views``), then signed off at seven threads each without a record.
 
