@@ -23,7 +23,7 @@ export THREADS
 
 RTL := $(shell test -f $(DESIGN_JSON) && python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export RTL_FILES := $(RTL)
-COMMON := flow/setup.tcl
+COMMON := flow/setup.tcl flow/extract.tcl
 TECH := $(BUILD)/tech
 CONSTRAINTS := $(TECH)/tech_flow.tcl $(TECH)/tech.sdc constraints/tech.sdc $(SDC_DIR)/func.sdc
 OPENROAD := openroad -no_init -no_splash -exit

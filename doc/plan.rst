@@ -423,7 +423,11 @@ Clocking and resets
 A spine on M6 runs east through the lower half of the block into the short
 arm, so the short arm is fed around the notch and never across it. M5 ribs
 rise from the spine up the long arm to the bank row, the channels and the
-input strip. At W = 222 um the spine is about 200 um long. Every clock net
+input strip. A rib that runs up to the north edge has a repeater halfway
+up its north part, so that no driver's wire spans the whole arm: a wire's
+slew grows with the square of its length, and one driver of the whole
+north part is over the 50 ps slew target at its far taps. At W = 222 um
+the spine is about 200 um long. Every clock net
 above the leaf level is routed on M5 and M6 only, which the set-up script
 enforces, and leaf nets route freely. ``clk_reg`` has a small tree of its
 own at the west edge for the register block and the register half of its
@@ -437,7 +441,8 @@ crossing.
      - value
    * - skew, every sink including SRAM clock pins
      - 80 ps
-   * - slew at every pin of the tree, every corner and mode
+   * - slew at every pin of the tree, every corner and mode, with the
+       routed wires' extracted parasitics
      - 50 ps
    * - share of non-leaf clock wire on M5 and M6
      - at least 90%

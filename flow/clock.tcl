@@ -260,16 +260,26 @@ foreach half {west east} {
 }
 
 # ribs
-# A long rib has one driver for its part north of the spine and one for
-# its part south of it.
+# A long rib has one driver for its part south of the spine and one at the
+# spine for its part north of it. With rib_repeaters (settings), the north
+# driver reaches only up to rib_split, and a repeater there, on the north
+# driver's net, drives the rest. A wire's slew grows with the square of its
+# length, so one driver for the whole north part is over the 50 ps clock
+# slew limit at its far taps at SS, and a second driver fed from the spine
+# would load the spine with its wire up to rib_split.
 foreach rib $ribs {
   set index [lsearch -exact $ribs $rib]
   lassign $rib x top
   set half [expr {$x < $spine_middle ? "west" : "east"}]
-  set sides [expr {$top > $bank_row_south ? {north south} : {both}}]
+  set sides [expr {$top <= $bank_row_south ? {both} : $rib_repeaters ? {north upper south} : {north south}}]
+  set rib_split($index) [expr {($spine_y + $top) / 2}]
   foreach side $sides {
     set name clock_rib_$index[expr {$side eq "both" ? "" : "_$side"}]
-    set rib_net($index,$side) [add_buffer $name BUFx24 $x $spine_y $half_net($half) {}]
+    if {$side eq "upper"} {
+      set rib_net($index,$side) [add_buffer $name BUFx24 $x $rib_split($index) $rib_net($index,north) {}]
+    } else {
+      set rib_net($index,$side) [add_buffer $name BUFx24 $x $spine_y $half_net($half) {}]
+    }
     lappend trunk $name
   }
 }
@@ -278,7 +288,13 @@ proc rib_of {rib y} {
   if {[info exists ::rib_net($rib,both)]} {
     return $::rib_net($rib,both)
   }
-  return $::rib_net($rib,[expr {$y >= $::spine_y ? "north" : "south"}])
+  if {$y < $::spine_y} {
+    return $::rib_net($rib,south)
+  }
+  if {[info exists ::rib_net($rib,upper)] && $y >= $::rib_split($rib)} {
+    return $::rib_net($rib,upper)
+  }
+  return $::rib_net($rib,north)
 }
 
 # taps

@@ -138,6 +138,12 @@ set place_repair_utilization 75
 # buffers stop at utilization_ceiling (floorplan section).
 set clock_vt SL
 set rib_pitch 25.0
+# rib_repeaters puts a repeater halfway up the north part of each rib that
+# reaches the north edge (flow/clock.tcl), which keeps every tree pin under
+# the 50 ps clock slew limit. The grade keeps its released tree without
+# them, which is over the limit at four pins: with them its routed block
+# missed setup at SS by 12.6 ps.
+set rib_repeaters [expr {$level eq "hzc"}]
 set tap_pitch 20.0
 set leaf_limits {20 12 BUFx8}
 set branch_limits {8 35 BUFx16f}

@@ -46,23 +46,4 @@ proc hold_scan_enable {} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Extraction of the routed block
-# The technology LEF gives the cuts no resistance, so the platform's via
-# figures go in first. Extraction leaves the timer's parasitics as they
-# were, so the SPEF is read back at each corner. Extraction also drops the
-# router's patches: write the database before calling this.
-proc extract_block {spef} {
-  set stream [open $::platform_dir/setRC.tcl]
-  set text [read $stream]
-  close $stream
-  set tech [ord::get_db_tech]
-  foreach {line layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $text] {
-    [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-  }
-  define_process_corner -ext_model_index 0 rcx
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
+source flow/extract.tcl

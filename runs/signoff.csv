@@ -3,19 +3,19 @@ hzc,bench_draws_held_peak,16
 hzc,bench_s2_pair_cycles,3
 hzc,bench_test_rate,1
 hzc,bench_update_rate,0.5
-hzc,cell_area_um2,7552.75
+hzc,cell_area_um2,7554.41
 hzc,core_area_um2,36280.5
 hzc,die_area_um2,37968.8
 hzc,excepted_endpoints,280
 hzc,exceptions,21
-hzc,hold_slack_ns,0.008109
+hzc,hold_slack_ns,0.009776
 hzc,max_delays_ns,4.909
 hzc,period_ns,0.909
-hzc,power_mw,55.9572
-hzc,setup_slack_ns,0.021097
+hzc,power_mw,56.0301
+hzc,setup_slack_ns,0.013974
 hzc,synth_cells,40651
 hzc,timed_endpoints,42456
-hzc,wire_length_um,321053
+hzc,wire_length_um,320781
 hzc_1200,bench_draws_held_peak,16
 hzc_1200,bench_s2_pair_cycles,3
 hzc_1200,bench_test_rate,1

@@ -4,8 +4,9 @@
 #          openroad -no_init -exit scripts/check_clock_slew.tcl
 # CORNER is slow, fast or typical and MODE is func or shift (the mode's SDC
 # under constraints/, or CHECK_SDC). A DEF is read with the flow's LEFs.
-# Parasitics are extracted from the routed wires. The exit status is 1 when
-# a pin is over the limit or the check cannot run.
+# Parasitics are extracted from the routed wires and read into the timer
+# (annotate_wires). The exit status is 1 when a pin is over the limit or the
+# check cannot run.
 
 source scripts/clock_tree.tcl
 set limit_ps 50.0
@@ -22,19 +23,21 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set nets [tree_nets]
+if {[unrouted $nets] > 0} {
+  puts "clock_slew FAIL $corner $mode: [unrouted $nets] clock nets are not routed"
+  exit 1
+}
+if {[catch {annotate_wires $nets} message]} {
+  puts "clock_slew FAIL cannot run: $message"
+  exit 1
+}
 report_worst_slack -max -digits 1
 
 # slew at every pin
 set pins 0
 set over {}
 set worst 0.0
-set nets [tree_nets]
-if {[unrouted $nets] > 0} {
-  puts "clock_slew FAIL $corner $mode: [unrouted $nets] clock nets are not routed"
-  exit 1
-}
 foreach net $nets {
   foreach iterm [$net getITerms] {
     set pin [sta_pin $iterm]

@@ -19,8 +19,10 @@ if {![file exists $sdc] || [catch {load_views $input $corner} message]} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+if {[catch {annotate_wires [tree_nets]} message]} {
+  puts "skew FAIL cannot run: $message"
+  exit 1
+}
 report_worst_slack -max -digits 1
 
 # Latest rising arrival at every register and macro clock pin of each

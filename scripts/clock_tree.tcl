@@ -23,6 +23,47 @@ proc load_views {input corner} {
   }
 }
 
+# Parasitics of the routed wires: the flow's extraction, read back into
+# the timer through a SPEF in a file of its own, which is removed after.
+# Fails unless the driver of every net of the list that has a load is
+# annotated, so that no slew or arrival is timed without its wire.
+source flow/extract.tcl
+proc annotate_wires {nets} {
+  set channel [file tempfile spef /tmp/hzc_clock_check.spef]
+  close $channel
+  extract_block $spef {}
+  file delete $spef
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $report -> count]} {
+    error "no parasitic annotation report"
+  }
+  set unannotated {}
+  foreach line [split $report "\n"] {
+    dict set unannotated [string trim $line] 1
+  }
+  set missed 0
+  foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $unannotated [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]} {
+        incr missed
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[dict exists $unannotated [$bterm getName]]} {
+        incr missed
+      }
+    }
+  }
+  if {$missed > 0} {
+    error "$missed clock net drivers have no parasitics"
+  }
+}
+
 # Every net of the clock trees, from each clock's source port through
 # buffers, inverters and clock gates.
 proc tree_nets {{clocks ""}} {

@@ -11,6 +11,45 @@ speed grade `hzc_1200` of the same function and outline at 1.2 GHz.
 
 ![release 2.2, the speed grade with ECO 3, routed with its signal wires and M9 straps; ECO 3's cells in red by the register port](runs/hzc_1200_eco3_route.png)
 
+**Status at this commit: level `hzc` rebuilt with rib repeaters and
+signed off; release 1.4 (ECO 3 on it) is being built.** Every rib of
+level `hzc` that runs up to the north edge now has a repeater halfway up
+its north part (`rib_repeaters`, `flow/clock.tcl`), and the own clock slew
+and skew checks time the tree with the routed wires' extracted parasitics
+(`annotate_wires` in `scripts/clock_tree.tcl`); before, they timed it with
+pin loads only. Run 133 built level `hzc` at eight threads in this
+checkout: sign-off said SIGNOFF PASS (29 checks passed, lock compared;
+record written) and every own check passed, with the worst clock tree pin
+at 40.6 ps at SS (50 ps limit), setup +14.0 ps and hold +9.8 ps. The grade
+keeps its released tree (see the known issue below).
+
+**Known issue of releases 1.0 to 1.3 and 2.0 to 2.2: clock slew over
+50 ps at four tree pins.** The specification limits the slew at every
+clock tree pin to 50 ps (`set_max_transition -clock_path 50` in
+`constraints/tech.sdc`). Timed with the routed wires, the far taps of the
+long ribs break it in both modes at every corner. The own check of those
+releases read 27.0 ps, since it timed the tree without the wires'
+parasitics, and sign-off's `electrical` check does not show it. As the
+fixed own check reads them (run 133):
+
+* `hzc:electrical:slew/func/SS`, `slew/shift/SS` (release 1.0's layout,
+  rebuilt at eight threads): 4 pins over; worst `clock_gate_tap_6/A`
+  58.5 ps, `clock_delay_225/A` 57.6 ps, `clock_delay_223/A` 57.2 ps,
+  `clock_gate_tap_5/A` 53.7 ps, on the routed database before the ECO
+  stage. Releases 1.1 to 1.3 keep this clock tree (sign-off's `frozen`).
+* The grade (`hzc_1200`, releases 2.0 to 2.2): 4 pins over at every
+  corner and mode; worst `clock_gate_tap_7/A` 57.5 ps at SS, 56.3 ps at
+  TT, 57.8 ps at FF, on a four-thread rebuild of release 2.0's routed
+  block before its ECO stage.
+* Level `hzc` at this commit meets it (worst 40.6 ps SS, 38.9 ps TT,
+  40.2 ps FF). The grade with the same repeaters missed setup at SS by
+  12.6 ps after its ECO stage, and by 12.7 ps after a second ECO round
+  (run 133), so at this commit the grade is built without them, as
+  released, and its own clock slew check fails: a listed miss.
+* The skew figures of those releases' tables were read the same way,
+  without the wires; with them, level `hzc` at this commit reads 55.2 ps
+  at SS (80 ps limit).
+
 **Status: releases 1.3 and 2.2, ECO 3 on releases 1.2 and 2.1, signed
 off.** Run 131 is one `make release-1.3 RECORD=--record` and run 132 one
 `make release-2.2 RECORD=--record`, each at eight threads from a clean
