@@ -397,6 +397,21 @@ The workload power at TT is that of the release below: 56.0 mW at
 0.909 ns for release 1.2 and 60.5 mW at 0.833 ns for release 2.1, with
 leakage of 1.28 and 1.31 mW (runs 128 and 129).
 
+Views of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is ECO 3 on level ``hzc`` rebuilt with rib repeaters. Its
+hand-off (``make eco3-views`` into ``build/hzc_eco3/handoff``; committed
+copies in ``views/release_1.4``) has the same files as release 1.3's,
+checked in the same way (``make eco3-checks``). The pins, their order and
+the outline are release 1.3's, so the block drops into the same notch.
+The clock latency and the port budgets in the hand-off SDCs change by a
+few picoseconds: read the budgets from ``views/release_1.4``, not from
+release 1.3's. Chain 2 holds 1,170 flops and does not invert; the other
+chains are release 1.3's lengths
+(``build/hzc_eco3/reports/scan_chains.txt``). The workload power at TT is
+56.1 mW at 0.909 ns, with leakage of 1.28 mW (run 133).
+
 Views of releases 1.3 and 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

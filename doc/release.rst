@@ -1,6 +1,36 @@
 Release notes of hzc
 ====================
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function on a new layout whose clock tree
+meets the 50 ps clock slew limit at every tree pin. Each rib that runs up
+to the north edge has a repeater halfway up its north part, and the own
+clock slew and skew checks now time the tree with the routed wires'
+extracted parasitics; the checks of releases 1.0 to 1.3 and 2.0 to 2.2
+timed it with pin loads only. The RTL, the patches of ECO 1, ECO 2 and
+ECO 3, the interface, the ports, the pins and their order, the outline
+and the scan chains' lengths are release 1.3's (Integration notes of hzc,
+Views of release 1.4). Every mask changes.
+
+Run 133 built level ``hzc`` and, on it, ECO 1, ECO 2 and ECO 3 at eight
+threads in the development checkout. Sign-off of ``hzc`` and of
+``hzc_eco3`` said SIGNOFF PASS with every own check passed, and their
+records are in ``runs/signoff.csv``. The worst clock tree pin reads
+40.6 ps at SS, 38.9 ps at TT and 40.2 ps at FF in both modes. Setup at SS
+with aging is +5.9 ps (release 1.3: +21.0 ps), hold +10.0 ps at FF; ECO 3
+added 19 cells and removed 13. No clean-checkout build or ``--release``
+run of release 1.4 is recorded yet.
+
+Known issue of releases 1.0 to 1.3 and 2.0 to 2.2: four clock tree pins
+at the far taps of the long ribs are over the 50 ps limit in both modes at
+every corner, up to 58.5 ps at SS in releases 1.0 to 1.3 and 57.4 ps in
+releases 2.0 to 2.2, by the own clock slew check as it is now; the check
+as released read 27.0 ps. The grade is not mended: with rib repeaters its
+routed block missed setup at SS by 12.6 ps, so it keeps its released tree
+(README, known issue).
+
 Releases 1.3 and 2.2
 --------------------
 
@@ -27,7 +57,7 @@ the new flops' clock pins. Setup at SS with aging is +21.0 ps for release
 1.3 and +3.3 ps for release 2.2, and hold +10.0 ps at FF for both. ECO 3
 added 22 and 17 cells and removed 13 and 11. ``--release`` then passed with nothing open
 on both builds (``make release-eco3`` and ``make LEVEL=hzc_1200
-release-eco3``).
+release-eco3``). Release 1.4 replaces release 1.3.
 
 Releases 1.2 and 2.1
 --------------------

@@ -1,21 +1,22 @@
 # ECO 3: a write's transfer stays open on the core side until reg_ack falls
 #
-# ECO 3 is made twice, each time on a routed database of its own level:
-# with LEVEL=hzc (the default) on release 1.2's database (build/hzc_eco2),
-# which gives release 1.3 in build/hzc_eco3, and with LEVEL=hzc_1200 on
-# release 2.1's (build/hzc_1200_eco2), which gives release 2.2 in
-# build/hzc_1200_eco3. The sources are the level's with the patches in
+# ECO 3 is made twice, each time on ECO 2's routed database of its own
+# level: with LEVEL=hzc (the default) on build/hzc_eco2, which gives
+# release 1.4 in build/hzc_eco3, and with LEVEL=hzc_1200 on
+# build/hzc_1200_eco2, which gives release 2.2 in build/hzc_1200_eco3.
+# Release 1.3 is the same rules on level hzc's clock tree without rib
+# repeaters (rib_repeaters in flow/config.tcl), which the grade keeps. The sources are the level's with the patches in
 # eco3/ applied after every released patch, in a copy under the ECO's build
 # folder, and the synthesis, SDCs and technology set-up are the level's.
 
 ECO3_PATCHES := $(ECO2_PATCHES) eco3/rtl.patch $(wildcard eco3/bench.patch eco3/spec.patch)
-ECO3_RELEASE := $(if $(filter hzc,$(LEVEL)),1.3,2.2)
-ECO3_START_RELEASE := $(if $(filter hzc,$(LEVEL)),release 1.2,release 2.1)
+ECO3_RELEASE := $(if $(filter hzc,$(LEVEL)),1.4,2.2)
+ECO3_START_RELEASE := $(if $(filter hzc,$(LEVEL)),ECO 2,release 2.1)
 ECO3_START := $(ECO2)
 
 $(eval $(call eco_level,3))
 
-.PHONY: eco3-ci eco3-bench crossing-formal release-1.3 release-2.2 eco3-release-checks
+.PHONY: eco3-ci eco3-bench crossing-formal release-1.4 release-2.2 eco3-release-checks
 
 # bench only, for CI, which builds no layout
 eco3-ci: eco3-src
@@ -42,12 +43,12 @@ crossing-formal:
 	@mkdir -p build
 	bash tests/crossing_formal/run.sh | tee build/crossing_formal.log
 
-# Release 1.3 from a clean checkout: release 1.0 to its views, ECO 1 and
+# Release 1.4 from a clean checkout: level hzc to its views, ECO 1 and
 # ECO 2 to their routed databases, then ECO 3 on that, its sign-off and
 # every own check on its database. The layout checks run beside sign-off.
 # The target fails unless sign-off says SIGNOFF PASS and every own check
 # passes.
-release-1.3:
+release-1.4:
 	rm -rf build/hzc $(ECO1) build/hzc_eco2 build/hzc_eco3 build/signoff_eco3 build/signoff_eco3_release
 	$(MAKE) LEVEL=hzc views
 	$(MAKE) LEVEL=hzc $(ECO1)/final.odb
@@ -55,7 +56,7 @@ release-1.3:
 	$(MAKE) LEVEL=hzc eco3-views
 	$(MAKE) LEVEL=hzc eco3-release-checks RECORD=$(RECORD)
 
-# Release 2.2 from a clean checkout: release 1.0 to its pins, the grade and
+# Release 2.2 from a clean checkout: level hzc to its pins, the grade and
 # ECO 2 to their routed databases, then ECO 3 on that, its sign-off and
 # every own check.
 release-2.2:

@@ -105,16 +105,16 @@ hzc_eco3,bench_draws_held_peak,16
 hzc_eco3,bench_s2_pair_cycles,3
 hzc_eco3,bench_test_rate,1
 hzc_eco3,bench_update_rate,0.5
-hzc_eco3,cell_area_um2,7611.98
+hzc_eco3,cell_area_um2,7614.42
 hzc_eco3,core_area_um2,36280.5
 hzc_eco3,die_area_um2,37968.8
 hzc_eco3,excepted_endpoints,332
 hzc_eco3,exceptions,21
-hzc_eco3,hold_slack_ns,0.010003
+hzc_eco3,hold_slack_ns,0.010002
 hzc_eco3,max_delays_ns,4.909
 hzc_eco3,period_ns,0.909
-hzc_eco3,power_mw,56.0086
-hzc_eco3,setup_slack_ns,0.021047
+hzc_eco3,power_mw,56.0821
+hzc_eco3,setup_slack_ns,0.005903
 hzc_eco3,synth_cells,40314
 hzc_eco3,timed_endpoints,42696
-hzc_eco3,wire_length_um,327729
+hzc_eco3,wire_length_um,327427

@@ -18,7 +18,7 @@ Runs 105 to 111 are judged like run 101, with sign-off's cell area; run
 110 gives the fill stage's extracted figures before its ECO stopped. Runs
 114 and 115 give the ECO stage's own figures after extraction, at SS for
 setup and either corner for hold. Runs 116 and 117 give sign-off's figures of the
-ECO's build, with sign-off's cell area, and so do runs 127 to 132. Runs 118 to 124 are the speed grade
+ECO's build, with sign-off's cell area, and so do runs 127 to 133. Runs 118 to 124 are the speed grade
 ``hzc_1200`` at 0.833 ns: run 118 is judged at placement with ideal clocks,
 runs 119, 121 and 123 by the ECO stage's own figures after extraction, run
 120 after its tree on placement parasitics, run 122 after its fill, and
@@ -396,3 +396,12 @@ run 124 by sign-off.
      - 0
      - 0
      - 7,573
+   * - 133 rib repeaters, release 1.4
+     - level ``hzc``, ECO 1, ECO 2 and ECO 3 in the checkout
+     - own clock checks read the wires; ribs get repeaters; ``hzc`` and ``hzc_eco3`` signed off
+     - +5.9
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 7,614

@@ -2,11 +2,11 @@ include = ["signoff/hzc.limits.toml", "signoff/hzc_eco3.frozen.toml"]
 design = "build/hzc_eco3/src/design.json"
 patience = 4
 
-# ECO 3 on release 1.2's routed database
+# ECO 3 on ECO 2's routed database of the level (release 1.4)
 # make eco3 applies the patches of ECO 1, ECO 2 and ECO 3 to a copy
 # of the sources in build/hzc_eco3/src, synthesizes it with release 1.0's
-# settings and patches release 1.2's routed database into build/hzc_eco3.
-# The start of [frozen] is release 1.2's database as make rebuilds it in
+# settings and patches ECO 2's routed database into build/hzc_eco3.
+# The start of [frozen] is ECO 2's database as make rebuilds it in
 # build/hzc_eco2.
 [vars]
 build = "build/hzc_eco3"
@@ -19,10 +19,10 @@ gds = "$build/final.gds"
 
 # frozen start and own goals
 # signoff/hzc_eco3.frozen.toml keeps ports, pins, pin order, outline,
-# placement and clock tree against release 1.2's database, names each start
+# placement and clock tree against ECO 2's database, names each start
 # gate that the patch removed and the three flops that it added to the
 # clock tree. No start cell may move. The patch is 10 gates and 3 flops
-# (from eco/cone_patch.py on release 1.2's database); the repair may add
+# (from eco/cone_patch.py on ECO 2's database); the repair may add
 # at most one cell for each of them, for the slew of the new nets and the
 # hold of the new paths, so 26 cells in all.
 [[goal]]
@@ -33,17 +33,17 @@ max = 0
 figure = "cells_added"
 max = 26
 
-# committed hand-off views of release 1.3
+# committed hand-off views of release 1.4
 [[rebuilt]]
-committed = "views/release_1.3/hzc.lef"
+committed = "views/release_1.4/hzc.lef"
 built = "$build/handoff/hzc.lef"
 
 [[rebuilt]]
-committed = "views/release_1.3/hzc_*.lib"
+committed = "views/release_1.4/hzc_*.lib"
 built = "$build/handoff/hzc_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1.3/*.sdc"
+committed = "views/release_1.4/*.sdc"
 built = "$build/handoff/*.sdc"
 
 # kit memories

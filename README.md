@@ -9,19 +9,23 @@ Verilog for ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as one flat, L-shaped hard
 block of W = 225 um with nine SRAM macros and 16 tile lanes, and as the
 speed grade `hzc_1200` of the same function and outline at 1.2 GHz.
 
-![release 2.2, the speed grade with ECO 3, routed with its signal wires and M9 straps; ECO 3's cells in red by the register port](runs/hzc_1200_eco3_route.png)
+![release 1.4 routed (run 133), with its signal wires and M9 straps; ECO 3's cells in red by the register port](runs/hzc_eco3_route.png)
 
-**Status at this commit: level `hzc` rebuilt with rib repeaters and
-signed off; release 1.4 (ECO 3 on it) is being built.** Every rib of
+**Status: release 1.4 signed off, with level `hzc` at this commit; the
+grade's releases 2.0 to 2.2 stand, with a known issue.** Every rib of
 level `hzc` that runs up to the north edge now has a repeater halfway up
 its north part (`rib_repeaters`, `flow/clock.tcl`), and the own clock slew
 and skew checks time the tree with the routed wires' extracted parasitics
 (`annotate_wires` in `scripts/clock_tree.tcl`); before, they timed it with
-pin loads only. Run 133 built level `hzc` at eight threads in this
-checkout: sign-off said SIGNOFF PASS (29 checks passed, lock compared;
-record written) and every own check passed, with the worst clock tree pin
-at 40.6 ps at SS (50 ps limit), setup +14.0 ps and hold +9.8 ps. The grade
-keeps its released tree (see the known issue below).
+pin loads only. Run 133 built, at eight threads in this checkout, level
+`hzc` and on it ECO 1, ECO 2 and ECO 3 (release 1.4: release 1.3's
+function on the new tree). Sign-off of `hzc` said SIGNOFF PASS (29 checks
+passed, lock compared) and of `hzc_eco3` SIGNOFF PASS (30 passed), each
+with every own check passed and its record written to `runs/signoff.csv`
+(run 133). The worst clock tree pin
+reads 40.6 ps at SS (50 ps limit). Release 1.4's figures below are from
+run 133. They come from a build in this checkout, not from a clean
+checkout, and no `--release` run is recorded for them yet.
 
 **Known issue of releases 1.0 to 1.3 and 2.0 to 2.2: clock slew over
 50 ps at four tree pins.** The specification limits the slew at every
@@ -32,26 +36,29 @@ releases read 27.0 ps, since it timed the tree without the wires'
 parasitics, and sign-off's `electrical` check does not show it. As the
 fixed own check reads them (run 133):
 
-* `hzc:electrical:slew/func/SS`, `slew/shift/SS` (release 1.0's layout,
-  rebuilt at eight threads): 4 pins over; worst `clock_gate_tap_6/A`
-  58.5 ps, `clock_delay_225/A` 57.6 ps, `clock_delay_223/A` 57.2 ps,
-  `clock_gate_tap_5/A` 53.7 ps, on the routed database before the ECO
-  stage. Releases 1.1 to 1.3 keep this clock tree (sign-off's `frozen`).
-* The grade (`hzc_1200`, releases 2.0 to 2.2): 4 pins over at every
-  corner and mode; worst `clock_gate_tap_7/A` 57.5 ps at SS, 56.3 ps at
-  TT, 57.8 ps at FF, on a four-thread rebuild of release 2.0's routed
-  block before its ECO stage.
-* Level `hzc` at this commit meets it (worst 40.6 ps SS, 38.9 ps TT,
-  40.2 ps FF). The grade with the same repeaters missed setup at SS by
-  12.6 ps after its ECO stage, and by 12.7 ps after a second ECO round
-  (run 133), so at this commit the grade is built without them, as
-  released, and its own clock slew check fails: a listed miss.
-* The skew figures of those releases' tables were read the same way,
-  without the wires; with them, level `hzc` at this commit reads 55.2 ps
-  at SS (80 ps limit).
+* `hzc:electrical:slew/func/SS`, `slew/func/TT`, `slew/func/FF`,
+  `slew/shift/SS`, `slew/shift/TT`, `slew/shift/FF`, release 1.0's layout
+  (rebuilt at eight threads, read on its routed database before the ECO
+  stage, at SS): 4 pins over; worst `clock_gate_tap_6/A` 58.5 ps,
+  `clock_delay_225/A` 57.6 ps, `clock_delay_223/A` 57.2 ps,
+  `clock_gate_tap_5/A` 53.7 ps. Releases 1.1 to 1.3 keep this clock tree
+  (sign-off's `frozen`). Release 1.4 mends it.
+* The same items of `hzc_1200`, release 2.0's layout (rebuilt at this
+  commit, whose views equal release 2.0's): 4 pins over at every corner
+  and mode; worst `clock_gate_tap_7/A` 57.4 ps at SS, 56.2 ps at TT,
+  57.7 ps at FF, then `clock_delay_160/A`, `clock_delay_158/A` and
+  `clock_gate_tap_6/A` (52.9 ps at SS). Releases 2.1 and 2.2 keep this
+  tree. Not mended: the grade with the same repeaters missed setup at SS
+  by 12.6 ps after its ECO stage, and by 12.7 ps after a second ECO round
+  (run 133), so at this commit the grade is built without them
+  (`rib_repeaters` is 0 at `hzc_1200`), as released, and its own clock
+  slew check fails (`make grade-layout-checks`): a listed miss.
+* The clock skew of those releases' tables was read the same way, without
+  the wires. With them, release 1.0's tree reads 56.3 ps at SS and release
+  2.0's 49.9 ps, within the 80 ps limit.
 
-**Status: releases 1.3 and 2.2, ECO 3 on releases 1.2 and 2.1, signed
-off.** Run 131 is one `make release-1.3 RECORD=--record` and run 132 one
+**Releases 1.3 and 2.2, ECO 3 on releases 1.2 and 2.1, signed off;
+release 1.4 replaces release 1.3.** Run 131 is one `make release-1.3 RECORD=--record` and run 132 one
 `make release-2.2 RECORD=--record`, each at eight threads from a clean
 checkout of commit f4f1382, side by side. Release 1.3 rebuilt release 1.0,
 ECO 1 and ECO 2 to release 1.2's routed database, then made ECO 3 on it,
@@ -104,6 +111,83 @@ own check passed in the same invocation. Its figures are the record in
 `runs/signoff.csv` (commit f46cd59), and `signoff run signoff/hzc.toml
 --release` then passed on the same build with nothing open (`make
 release`).
+
+## Release 1.4
+
+Release 1.4 is release 1.3's function (release 1.0's RTL with the patches
+of ECO 1, ECO 2 and ECO 3) on level `hzc` rebuilt with rib repeaters, so
+that every clock tree pin meets the 50 ps clock slew limit. It is a new
+layout: every mask changes. The pins, their order, the outline, the scan
+chains' lengths and the interface are release 1.3's.
+
+* Clock tree (`flow/clock.tcl`, `rib_repeaters` in `flow/config.tcl`):
+  each of the three ribs that run up to the north edge (ribs 0, 3 and 5)
+  has a BUFx24 at the spine for its north part up to halfway, and a
+  BUFx24 repeater there, on that driver's net, for the rest. The balance
+  target stays at 362 ps (362.9 ps before).
+* Own checks (`scripts/check_clock_slew.tcl`, `scripts/check_skew.tcl`):
+  the extracted wires are read back into the timer through a SPEF, and a
+  check fails unless every clock net's driver is annotated. A generated
+  case with a 240 um clock wire (`tests/cases/clock_wire_bad`) passes the
+  old checks and fails the new ones (`make test-clock`).
+* Build: `make release-1.4` runs level `hzc`, ECO 1, ECO 2 and ECO 3 with
+  the rules of releases 1.1 to 1.3, unchanged; ECO 3's patch on the new
+  start is the same 10 gates and 3 flops, and its frozen table is
+  unchanged.
+* At this commit `make release-1.1` and `make release-1.2` build ECO 1 and
+  ECO 2 on the new tree, whose views differ from the releases' committed
+  ones, so their sign-off fails `rebuilt`; releases 1.1 to 1.3 rebuild as
+  released at their record commits (Release notes of hzc).
+
+## Targets and results of release 1.4
+
+| target | specification | release 1.3 (run 131) | release 1.4 (run 133) | source |
+|---|---|---|---|---|
+| clock transition at every tree pin | 50 ps, every corner and mode | 58.5 ps at SS with the wires, 4 pins over (read as 27.0 ps without them) | 40.6 ps SS, 38.9 ps TT, 40.2 ps FF, both modes | own check |
+| clock skew, every sink with SRAM clock pins | 80 ps | (read without the wires) | 55.2, 47.1, 43.9 ps at SS, TT, FF | own check |
+| core clock, setup at SS with aging | 0.909 ns | +21.0 ps | +5.9 ps (level `hzc`: +14.0 ps) | sign-off `slack` |
+| setup at TT and FF | | +125.3, +177.1 ps | +119.4, +173.2 ps | sign-off `slack` |
+| hold at SS, TT, FF | at least 0 | +23.5, +14.5, +10.0 ps | +24.0, +15.0, +10.0 ps | sign-off `slack` |
+| shift setup at SS | 10 ns | +312.7 ps | +312.5 ps | sign-off `slack` |
+| ECO 3: start cells moved, cells added | 0; at most 26 | 0; 22 (13 removed) | 0; 19 (13 removed) | sign-off `goals`, `frozen` |
+| placed cells, cell area | | 56,041, 7,612.0 um2 | 56,041, 7,614.4 um2 | sign-off `placement` |
+| SLVT share | at most 25% | 3.2% | 3.1% | own check |
+| M5/M6 share of clock wire above the leaves | at least 90% | 92.3% | 91.9% | own check |
+| port registers near the mean clock arrival | 5% of the period | 11.9 of 45.5 ps | 21.0 of 45.5 ps | sign-off `clocks` |
+| static IR drop | 2% per rail | 1.21%, 1.28% | 1.21%, 1.28% | sign-off `ir` |
+| routing, DRC, LVS, equivalence, gate-level simulation | clean | clean | clean | sign-off |
+| scan shift | every chain | 8 chains, chain 2 of 1,170 flops | the same, chain 2 not inverting | own check |
+| abstract, models, hand-off SDCs | within 1% or 1 ps | pass | pass; committed in `views/release_1.4` | own checks, sign-off `rebuilt` |
+| power of the workload (TT) | reported | 56.0 mW, leakage 1.28 mW | 56.1 mW, leakage 1.28 mW | sign-off `power` |
+
+Setup at SS is 15 ps thinner than release 1.3's. The clock tree's latency
+is the same; level `hzc` closed at +14.0 ps against release 1.0's
++21.1 ps, and ECO 1's stage on it at +6.1 ps, which ECO 2 and ECO 3 keep.
+
+## What is closed and what is open in release 1.4
+
+Closed, with the run that shows it:
+
+* The clock slew limit at every tree pin, at SS, TT and FF in both modes,
+  on level `hzc` and on release 1.4 (run 133).
+* The own clock slew and skew checks time the wires, fail unless every
+  clock net is annotated, and fail on the clock wire case, which the old
+  checks passed (`make test-clock`, run 133).
+* Sign-off of `hzc` and of `hzc_eco3` with every check and every own
+  check, records written (run 133).
+
+Open, and weaknesses:
+
+* The grade keeps its released tree, over the limit at four pins (known
+  issue above); with rib repeaters its routed block missed setup by
+  12.6 ps, and its own clock slew check fails at this commit.
+* Release 1.4's setup at SS is +5.9 ps, against +21.0 ps for release 1.3.
+* Run 133 is a build in this checkout; release 1.4 has no clean-checkout
+  build, no `--release` run and no CI run on this commit recorded yet.
+* `hzc_eco1` and `hzc_eco2` are steps of release 1.4 at this commit, and
+  their sign-off configurations compare with the views of releases 1.1
+  and 1.2, so they are not signed off here.
+* The open items of release 1.3 below hold for release 1.4.
 
 ## Releases 1.3 and 2.2
 
@@ -364,7 +448,7 @@ port budgets in picoseconds (365, 455 and 1,600 ps).
 | instances, cell area | | 56,023 placed, 7,609.7 um2 | 55,012 placed, 7,569.2 um2 | sign-off `placement` |
 | SLVT share | at most 25% | 3.2% | 6.9% (3,769 cells) | own check |
 | clock skew, every sink with SRAM clock pins | 80 ps | 62.8, 46.5, 38.0 ps | 61.3, 46.0, 37.8 ps | own check |
-| clock transition at every tree pin | 50 ps | 27.0 ps | 27.0 ps | own check |
+| clock transition at every tree pin | 50 ps | 27.0 ps as read without the wires; 58.5 ps with them (known issue) | 27.0 ps without the wires; 57.4 ps with them (known issue) | own check |
 | M5/M6 share of clock wire above the leaves | at least 90% | 92.3% | 91.9% | own check |
 | port registers near the mean clock arrival | 5% of the period | 12.0 of 45.5 ps | 12.6 of 41.65 ps | sign-off `clocks` |
 | max transition, data | 80 ps | 71.6 ps | 71.9 ps | sign-off `electrical` |
@@ -468,7 +552,7 @@ Views of release 1.1).
 | SLVT share | at most 25% | 3.1% of cells | 3.2% | own check |
 | clock skew, every sink with SRAM clock pins | 80 ps | 62.2 ps SS, 46.1 ps TT, 38.0 ps FF | 62.8, 46.5, 38.0 ps | own check |
 | port registers near the mean clock arrival | within 5% of the period | 12.0 ps against 45.5 ps | 12.0 ps | sign-off `clocks` |
-| max transition | 80 ps data, 50 ps clock | data: 0 pins over, worst 72.9 ps at SS; clock: 27.0 ps worst tree pin at SS | data: worst 71.6 ps; clock: 27.0 ps | sign-off `electrical`, own check |
+| max transition | 80 ps data, 50 ps clock | data: 0 pins over, worst 72.9 ps at SS; clock: 27.0 ps worst tree pin at SS as read without the wires, 58.5 ps with them (known issue) | data: worst 71.6 ps; clock: the same tree | sign-off `electrical`, own check |
 | M5/M6 share of clock wire above the leaves | at least 90% | 92.3% | 92.3% | own check |
 | static IR drop | 2% per rail | 1.21% VDD, 1.28% VSS | 1.21%, 1.28% | sign-off `ir` |
 | routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | the same | sign-off |
@@ -607,12 +691,12 @@ protocol models.
 | `make eco2-views`, `make LEVEL=hzc_1200 eco2-views` | ECO 2 on release 1.1's or release 2.0's database, to the hand-off views in `build/hzc_eco2/handoff` or `build/hzc_1200_eco2/handoff` |
 | `make [LEVEL=hzc_1200] eco2-checks`, `eco2-bench`, `signoff-eco2`, `release-eco2` | the own checks on the ECO's database; the white-box benches, reset and derate checks on its sources; its sign-off; `--release` once its record is committed |
 | `make [LEVEL=hzc_1200] update-eco2-views`, `update-eco2-frozen`, `image-eco2` | copies the views into `views/release_1.2` or `views/release_2.1`; regenerates the frozen table; the routed picture |
-| `make release-1.3` | release 1.0 to its views, ECO 1 and ECO 2 to their routed databases from a clean build, then ECO 3 on them, `hzc_eco3`'s sign-off and every own check on the ECO's database; `RECORD=--record` writes its figures |
+| `make release-1.4` | level `hzc` to its views, ECO 1 and ECO 2 to their routed databases from a clean build, then ECO 3 on them, `hzc_eco3`'s sign-off and every own check on the ECO's database; `RECORD=--record` writes its figures |
 | `make release-2.2` | release 1.0 to its pins, the grade and ECO 2 to their routed databases from a clean build, then ECO 3 on them, `hzc_1200_eco3`'s sign-off and every own check |
-| `make eco3-views`, `make LEVEL=hzc_1200 eco3-views` | ECO 3 on release 1.2's or release 2.1's database, to the hand-off views in `build/hzc_eco3/handoff` or `build/hzc_1200_eco3/handoff` |
+| `make eco3-views`, `make LEVEL=hzc_1200 eco3-views` | ECO 3 on ECO 2's database of level `hzc` or on release 2.1's, to the hand-off views in `build/hzc_eco3/handoff` or `build/hzc_1200_eco3/handoff` |
 | `make [LEVEL=hzc_1200] eco3-checks`, `eco3-bench`, `signoff-eco3`, `release-eco3` | the own checks on the ECO's database; the white-box benches, reset and derate checks on its sources; its sign-off; `--release` once its record is committed |
 | `make crossing-formal` | the formal check of the register crossing as ECO 3 leaves it, with ECO 1's and ECO 2's sources as failing references |
-| `make [LEVEL=hzc_1200] update-eco3-views`, `update-eco3-frozen`, `image-eco3` | copies the views into `views/release_1.3` or `views/release_2.2`; regenerates the frozen table; the routed picture |
+| `make [LEVEL=hzc_1200] update-eco3-views`, `update-eco3-frozen`, `image-eco3` | copies the views into `views/release_1.4` or `views/release_2.2`; regenerates the frozen table; the routed picture |
 
 `build/` is a scratch folder. Every result is rebuilt from the committed
 files. The flow runs at eight threads (`THREADS` in the Makefile), the
