@@ -20,8 +20,9 @@ threads in the development checkout. Sign-off of ``hzc`` and of
 records are in ``runs/signoff.csv``. The worst clock tree pin reads
 40.6 ps at SS, 38.9 ps at TT and 40.2 ps at FF in both modes. Setup at SS
 with aging is +5.9 ps (release 1.3: +21.0 ps), hold +10.0 ps at FF; ECO 3
-added 19 cells and removed 13. No clean-checkout build or ``--release``
-run of release 1.4 is recorded yet.
+added 19 cells and removed 13. ``--release`` then passed on the same
+build with nothing open (``make release`` and ``make release-eco3``). No
+clean-checkout build of release 1.4 is recorded yet.
 
 Known issue of releases 1.0 to 1.3 and 2.0 to 2.2: four clock tree pins
 at the far taps of the long ribs are over the 50 ps limit in both modes at

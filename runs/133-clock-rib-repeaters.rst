@@ -45,6 +45,11 @@ second ECO round on the extracted block reached -2.2 ps on its own
 estimate and -12.7 ps once routed. The grade so keeps its released tree
 (``rib_repeaters`` is 0 at ``hzc_1200``).
 
+The ``rib_repeaters`` setting was added after level ``hzc``'s tree was
+built; the tree built again with it came out byte for byte the same
+(``4_cts.odb``), so the builds below stand for the sources of commit
+d1f6d6c.
+
 Builds at eight threads in this checkout: level ``hzc`` to its views,
 then ECO 1 (+6.1 ps setup, +10.0 ps hold), ECO 2 (+6.1, +10.0) and ECO 3
 (+5.9, +10.0) on it, with the rules of releases 1.1 to 1.3. ECO 3's patch
@@ -58,7 +63,15 @@ unchanged.
    SIGNOFF PASS hzc_eco3: 30 passed; not applicable: antenna, levels, faults, record
    ECO 3 of hzc: SIGNOFF PASS for hzc_eco3, and every own check passed
 
-Both runs wrote their records. Level ``hzc``'s timing models changed
+Both runs wrote their records, and ``--release`` then passed on the same
+build with the records compared and nothing open:
+
+.. code-block:: none
+
+   SIGNOFF PASS hzc: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS hzc_eco3: 31 passed; not applicable: antenna, levels, faults
+
+ Level ``hzc``'s timing models changed
 (the ``clk_reg`` arcs by up to 2 ps) and are renewed in ``views/``; its
 abstract is unchanged. Release 1.4's views are in ``views/release_1.4``.
 

@@ -24,8 +24,10 @@ passed, lock compared) and of `hzc_eco3` SIGNOFF PASS (30 passed), each
 with every own check passed and its record written to `runs/signoff.csv`
 (run 133). The worst clock tree pin
 reads 40.6 ps at SS (50 ps limit). Release 1.4's figures below are from
-run 133. They come from a build in this checkout, not from a clean
-checkout, and no `--release` run is recorded for them yet.
+run 133, a build of the sources of commit d1f6d6c. They come from a build in this checkout, not from a clean
+checkout. `make release` and `make release-eco3` (`--release`, records
+compared) then passed on that build with nothing open (30 and 31 checks
+passed).
 
 **Known issue of releases 1.0 to 1.3 and 2.0 to 2.2: clock slew over
 50 ps at four tree pins.** The specification limits the slew at every
@@ -52,7 +54,10 @@ fixed own check reads them (run 133):
   by 12.6 ps after its ECO stage, and by 12.7 ps after a second ECO round
   (run 133), so at this commit the grade is built without them
   (`rib_repeaters` is 0 at `hzc_1200`), as released, and its own clock
-  slew check fails (`make grade-layout-checks`): a listed miss.
+  slew check fails (`make grade-layout-checks`, run 133): a listed miss.
+  So `make release-2.0` fails at this commit on that check, and `make
+  release-2.1` and `release-2.2` run it on the grade's tree too (not run
+  here).
 * The clock skew of those releases' tables was read the same way, without
   the wires. With them, release 1.0's tree reads 56.3 ps at SS and release
   2.0's 49.9 ps, within the 80 ps limit.
@@ -174,7 +179,7 @@ Closed, with the run that shows it:
   clock net is annotated, and fail on the clock wire case, which the old
   checks passed (`make test-clock`, run 133).
 * Sign-off of `hzc` and of `hzc_eco3` with every check and every own
-  check, records written (run 133).
+  check, records written, and their `--release` runs (run 133).
 
 Open, and weaknesses:
 
@@ -183,10 +188,12 @@ Open, and weaknesses:
   12.6 ps, and its own clock slew check fails at this commit.
 * Release 1.4's setup at SS is +5.9 ps, against +21.0 ps for release 1.3.
 * Run 133 is a build in this checkout; release 1.4 has no clean-checkout
-  build, no `--release` run and no CI run on this commit recorded yet.
+  build yet.
 * `hzc_eco1` and `hzc_eco2` are steps of release 1.4 at this commit, and
   their sign-off configurations compare with the views of releases 1.1
   and 1.2, so they are not signed off here.
+* The clock wire case's generator repeats the layout set-up lines of the
+  bad clock case's (`duplicates`).
 * The open items of release 1.3 below hold for release 1.4.
 
 ## Releases 1.3 and 2.2
