@@ -71,7 +71,13 @@ build with the records compared and nothing open:
    SIGNOFF PASS hzc: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS hzc_eco3: 31 passed; not applicable: antenna, levels, faults
 
- Level ``hzc``'s timing models changed
+ CI (``HOME= THREADS=4 bash .ci/run`` on a fresh clone of d1f6d6c) passed
+on its second run. The first stopped at sign-off's ``mutants``: ``error
+run: the bench did not start: prlimit: failed to execute .../test=spill,
+seed=4.sh: Text file busy``; the second run's ``mutants`` passed (2 of 2
+items).
+
+Level ``hzc``'s timing models changed
 (the ``clk_reg`` arcs by up to 2 ps) and are renewed in ``views/``; its
 abstract is unchanged. Release 1.4's views are in ``views/release_1.4``.
 

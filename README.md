@@ -22,12 +22,14 @@ pin loads only. Run 133 built, at eight threads in this checkout, level
 function on the new tree). Sign-off of `hzc` said SIGNOFF PASS (29 checks
 passed, lock compared) and of `hzc_eco3` SIGNOFF PASS (30 passed), each
 with every own check passed and its record written to `runs/signoff.csv`
-(run 133). The worst clock tree pin
-reads 40.6 ps at SS (50 ps limit). Release 1.4's figures below are from
-run 133, a build of the sources of commit d1f6d6c. They come from a build in this checkout, not from a clean
-checkout. `make release` and `make release-eco3` (`--release`, records
+(run 133). The worst clock tree pin reads 40.6 ps at SS (50 ps limit).
+Release 1.4's figures below are from run 133, a build of the sources of
+commit d1f6d6c in this checkout, not from a clean checkout. `make release` and `make release-eco3` (`--release`, records
 compared) then passed on that build with nothing open (30 and 31 checks
-passed).
+passed). CI (`HOME= bash .ci/run`, fresh clone of d1f6d6c, the last commit
+that changed code or tests) passed on its second run; the first stopped in
+sign-off's mutant count, whose bench did not start ("Text file busy" from
+`prlimit` on the bench script).
 
 **Known issue of releases 1.0 to 1.3 and 2.0 to 2.2: clock slew over
 50 ps at four tree pins.** The specification limits the slew at every
@@ -59,11 +61,13 @@ fixed own check reads them (run 133):
   release-2.1` and `release-2.2` run it on the grade's tree too (not run
   here).
 * The clock skew of those releases' tables was read the same way, without
-  the wires. With them, release 1.0's tree reads 56.3 ps at SS and release
-  2.0's 49.9 ps, within the 80 ps limit.
+  the wires. With them, release 1.0's tree reads 56.3 ps at SS (before its
+  ECO stage) and release 2.0's 49.9 ps, within the 80 ps limit.
 
 **Releases 1.3 and 2.2, ECO 3 on releases 1.2 and 2.1, signed off;
-release 1.4 replaces release 1.3.** Run 131 is one `make release-1.3 RECORD=--record` and run 132 one
+release 1.4 replaces release 1.3.** Run 131 is one `make release-1.3
+RECORD=--record` (the target's name at that commit; now `make
+release-1.4`) and run 132 one
 `make release-2.2 RECORD=--record`, each at eight threads from a clean
 checkout of commit f4f1382, side by side. Release 1.3 rebuilt release 1.0,
 ECO 1 and ECO 2 to release 1.2's routed database, then made ECO 3 on it,
